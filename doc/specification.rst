@@ -1,0 +1,291 @@
+Turmeric-MLSE specification
+===========================
+
+Turmeric is a reduced-state maximum-likelihood sequence detector for one
+quarter of a 53.125 GBd PAM4 lane. It takes 16 equalized samples per cycle
+from the lane equalizer in the west, removes two far echoes, cuts the stream
+into frames of overlapping 256-symbol blocks and decodes every block with its
+own four-state trellis. The branch references come from a 64-entry pattern
+table that adapts to the modulator nonlinearity. Decisions leave in the east
+in time order, 16 symbols per cycle, towards the FEC decoder. A 264-bit
+transmit bus crosses the block from north to south through two register
+stages.
+
+The block is one flat level named ``turmeric`` on ASAP7. It runs on
+``core_clk`` at 1.0 GHz, with an AHB-Lite control port on ``fabric_clk`` at
+400 MHz. Ports and registers are given in the interface description
+(Turmeric-MLSE interface, all sections).
+
+Symbols and levels
+------------------
+
+A symbol is carried as its code ``c``, 0 to 3, which stands for the level
+``L(c) = 2c - 3`` (-3, -1, +1, +3). Samples are 8-bit two's complement. Every
+slicer in the block uses the three thresholds ``T0``, ``T1`` and ``T2`` of the
+``THRESHOLDS`` register:
+
+``slice(y) = [y >= T0] + [y >= T1] + [y >= T2]``
+
+where ``[x]`` is 1 when ``x`` holds. The nominal levels ``N(c)`` of the
+``LEVELS`` register are used only by the echo weight adaptation.
+
+Rounding ``rnd(v / 2^k)`` is to nearest with ties away from zero, that is
+``(v + 2^(k-1)) >> k`` for ``v >= 0`` and ``-((-v + 2^(k-1)) >> k)`` for
+``v < 0``. ``sat8`` saturates to -128 to 127.
+
+Stream and frames
+-----------------
+
+A word is 16 samples. Lane ``i`` of ``in_data`` (bits ``8i+7:8i``) holds the
+symbol ``16w + i`` of word ``w``, so lane 0 is the earliest. A word is
+accepted in a cycle with ``in_valid`` and ``in_ready`` both high.
+
+A frame is ``F = 14 x SUBDECODERS`` words (224 at the planned 16). Words that
+belong to frames enter the echo canceller and are numbered ``w = 0, 1, 2 ...``
+from the last core reset. Framing follows ``in_sof``:
+
+- After a core reset, and after the last word of every frame, a frame start
+  is due. An accepted word with ``in_sof`` low is then discarded. It does not
+  enter the canceller and is counted in ``DROPPED_WORDS``.
+- An accepted word with ``in_sof`` high always starts a frame. If a frame was
+  in progress, its words are abandoned and counted in ``ABANDONED_FRAMES``.
+  The abandoned words have passed the canceller and the table adaptation, and
+  their effect there stays.
+- Every other accepted word is the next word of the current frame.
+
+For a frame with words ``f0`` to ``f(F-1)``:
+
+- its carry is the last word of the frame completed before it, or a word of
+  zeros for the first frame after a core reset;
+- its tail is the first word that enters the canceller after ``f(F-1)``.
+  If no word enters the canceller during 256 cycles in which ``in_ready`` is
+  high, counted from the cycle after ``f(F-1)`` was accepted, the frame is
+  flushed: its tail is ``f(F-1)`` itself, and ``FLUSHES`` counts it.
+
+Only complete frames are decoded, and every complete frame is decoded and
+delivered, in order. Their decisions depend only on the accepted words (and on
+the register settings, see below), never on ``in_valid`` gaps, ``out_ready``
+back-pressure or the cycle in which a frame starts.
+
+Echo canceller
+--------------
+
+For symbol ``n = 16w + i`` the canceller computes
+
+``v(n) = 16 x(n) - W1 e1(n) - W2 e2(n)``
+
+``y(n) = sat8(rnd(v(n) / 16))``
+
+``d(n) = slice(y(n))``
+
+where ``W1`` and ``W2`` are the 10-bit signed weights (four fractional bits)
+and ``ek(n)`` is ``L(d(n - Dk))`` for the delay ``Dk`` of tap ``k``. The
+term is zero, and that lane gives no product to the weight adaptation, when
+``n - Dk < 0``, that is for decisions from before the first word after a
+reset. Delays lie from 64 to 2,000 symbols, so word ``w`` needs the decisions
+of words ``w - q - 1`` and ``w - q`` with ``Dk = 16q + r``.
+
+The weights adapt by sign-sign LMS once per word. For word ``w`` and tap
+``k``
+
+``S(w) = sum over i of sgn(y(n) - N(d(n))) x sgn(ek(n))``
+
+with ``sgn(0) = 0``. The step is +1 for ``S > 0``, -1 for ``S < 0`` and 0
+otherwise, and 0 while the tap's ``LMS_ENABLE`` bit is clear. Steps saturate
+the weight at -512 and 511. The step of word ``w`` is first used by word
+``w + 8``: word ``w`` is cancelled with the weight after the steps of all
+words up to ``w - 8``. This latency is counted in words, so the result does
+not depend on gaps in the input.
+
+The canceller feeds ``y`` to the block buffer and to the table adaptation.
+Its pipeline has a valid bit in every stage and drains on idle cycles.
+
+Block buffer and blocks
+-----------------------
+
+Block ``k`` of a frame (``k = 0`` to ``SUBDECODERS - 1``) is 256 samples
+``s(t)``, ``t = 0`` to 255, taken from 16 consecutive words of the sequence
+carry, ``f0`` ... ``f(F-1)``, tail. Its first word is ``f(14k - 1)``, where
+``f(-1)`` is the carry and ``fF`` is the tail, and ``s(t)`` is lane
+``t mod 16`` of word ``f(14k - 1 + t div 16)``. Neighbouring blocks overlap by
+16 samples at each end.
+
+Each frame is held in one of two 256 x 128 single-port RAMs, address ``a``
+holding ``f(a - 1)`` (address 0 the carry, address ``F + 1`` the tail).
+
+Sub-decoders
+------------
+
+``SUBDECODERS`` identical sub-decoders decode the blocks of a frame in lock
+step, one trellis step per cycle. The state is the previous symbol. For every
+step ``t`` of block ``k``:
+
+- ``c(t) = slice(s(t))``, with ``c(-1) = c(-2) = 0``;
+- the reference of the transition from ``a`` to ``b`` is
+  ``R(a, b) = table[16 c(t-2) + 4a + b]``, from the working table of the
+  frame;
+- the branch metric is ``B(a, b) = |s(t) - R(a, b)|``;
+- the path metrics are 10-bit modulo numbers, all zero before step 0. For
+  each state ``b`` the candidates are ``P(a) + B(a, b)`` for ``a = 0`` to 3.
+  Candidate ``x`` is at most ``y`` when ``(x - y) mod 1024`` is 0 or at least
+  512. The survivor ``a*`` is the lowest ``a`` whose candidate is at most every
+  other, the new metric of ``b`` is that candidate, and ``a*`` is stored as the
+  survivor of ``b`` at step ``t``.
+
+The metric spread is at most 255, so candidates differ by less than 512 and
+the modulo comparison is exact.
+
+After step 255 the end state is the lowest state whose metric is at most
+every other. Traceback starts there and follows the survivors back: the
+state at step 255 is the end state, and the state at step ``t - 1`` is the
+survivor stored for the state at step ``t``, for ``t = 255`` down to 17. The
+decision for step ``t`` is the state at step ``t`` (the symbol at ``t``).
+Steps 16 to 239 are kept. They are the symbols of words ``f(14k)`` to
+``f(14k + 13)``.
+
+Output
+------
+
+The decisions of a frame leave as ``F`` words in the order of the frame's
+input words. Output word ``m`` carries the decisions for input word ``fm``,
+symbol ``i`` in bits ``2i+1:2i``. ``out_sof`` is high on word 0 of every
+frame. A word is taken in a cycle with ``out_valid`` and ``out_ready`` both
+high, and ``out_valid``, ``out_sof`` and ``out_data`` hold while ``out_ready``
+is low.
+
+Table adaptation
+----------------
+
+Every word that enters the canceller updates one accumulator. For word ``w``
+the lane is ``j = w mod 16`` and ``n = 16w + j``. The pattern is
+
+``p = 16 d(n-2) + 4 d(n-1) + d(n)``
+
+from the canceller's decisions, with decisions before the first word after a
+reset taken as code 0. While ``ADAPT_ENABLE`` is set the 24-bit signed
+accumulator of ``p`` becomes
+
+``acc = acc + (((y(n) << 16) - acc) >>> mu)``
+
+with a 25-bit difference and an arithmetic shift. The result always lies
+between the old value and ``y(n) << 16``, so it cannot overflow. Every update
+also writes ``rnd(acc / 2^16)``, saturated to 8 bits, into the shadow table.
+An accumulator that has not been written since a core reset reads as
+``N0(p mod 4) x 2^16``, with ``N0`` = -96, -32, 32, 96 (the reset value of
+``LEVELS``), and the shadow table resets to ``N0(p mod 4)``.
+
+Updates of one pattern in consecutive words forward their results, so every
+update sees all earlier ones.
+
+Three copies of the table exist: the shadow table, which every update writes;
+the pending table, which copies the shadow table once the adaptation has
+applied a frame's tail word (or at the frame's flush); and the working table,
+which copies the pending table when the sub-decoders start the frame. Frame
+``f`` is therefore decoded with the shadow table as it stood after the update
+of its own tail word. The copies are made whether or not adaptation is
+enabled, so a table written over the bus reaches the decoders from the next
+copy on.
+
+Control
+-------
+
+The AHB-Lite slave on ``fabric_clk`` forwards each access to the register
+file in the core domain over a four-phase request and acknowledge handshake,
+and holds ``hreadyout`` low until the acknowledge returns. The core half of
+the handshake (request synchronizer, acknowledge and read data) is reset by
+the fabric reset alone, so a core reset cannot end an acknowledged read
+early.
+
+Throughput
+----------
+
+Every stage hands over whole frames and repeats every 256 cycles in steady
+state. A frame starts decoding once it is complete with its tail, the
+previous table copy has been taken, and the history RAM that it will use is
+free. With ``in_valid`` and ``out_ready`` held high the block delivers one
+frame every 256 core cycles, that is ``224 x SUBDECODERS / 256`` decisions a
+cycle (14 at 16). Back-pressure stops the chain frame by frame and finally
+lowers ``in_ready``.
+
+Pass-through
+------------
+
+``tx_out`` is ``tx_in`` delayed by exactly two ``core_clk`` registers, with no
+reset and no clock gate.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and synchronized by two register
+stages in their own domain. While ``test_mode`` is high the synchronized
+resets follow the pins directly. A reset ends two rising edges of its clock
+after its pin rises. Every other register has a synchronous reset or none.
+
+``core_rst_n`` must stay low for at least 10 ``core_clk`` cycles and at least
+4 ``fabric_clk`` cycles (10 ns at the functional clocks). It clears the whole
+core domain apart from the core half of the bus handshake: every frame in
+flight is lost, ``in_ready`` and ``out_valid`` are low in every cycle in
+which the synchronized core reset is active, the registers and counters
+return to their reset values, the weights to zero and the accumulators to
+unwritten. The pass-through keeps running. The fabric domain sees the core
+reset through a synchronizer. A bus access that is not acknowledged when the
+fabric sees the core in reset ends with an ERROR response, and every access
+while the fabric sees the core in reset also ends with ERROR. A request that
+reaches the core half while the core is in reset is never carried out, even
+if the reset ends before the request is withdrawn.
+
+``fabric_rst_n`` must stay low for at least 4 ``fabric_clk`` cycles and at
+least 10 ``core_clk`` cycles. It resets the AHB slave and the core half of the
+handshake. While it lasts ``hreadyout`` is high, ``hresp`` is OKAY and
+transfers are ignored. The core domain keeps decoding, and the register
+contents stay. A write in progress when the fabric reset starts may or may
+not take effect.
+
+Both resets together, at their minimum length from any state, return the
+block to its reset state. A transfer is accepted from the first cycle after
+a reset ends.
+
+Clock gating and test
+---------------------
+
+Every pipeline group and every sub-decoder has its own clock gate. A gate is
+enabled by its group's valid bits or by its domain's synchronized reset, so
+every gated register sees the synchronous reset. The gates' test enable is
+``scan_en``. All registers except those of the pass-through, the clock gates'
+latches and the reset synchronizers sit behind a gate.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run
+at 100 MHz from one tester source. All flip-flops become scan flip-flops
+(SDFH, QN only, so chains invert) on 16 chains whose lengths lie within 10%
+of each other. A chain that passes between the two clocks passes a lockup
+latch.
+
+Memories
+--------
+
+Every RAM is an ASAP7 platform macro behind a project wrapper
+(``turmeric_ram_sp`` for the single-port, ``turmeric_ram_2p`` for the two-port
+macros). The macros have abstract views with typical timing only, so timing
+that involves them is derated by 10% and every figure that rests on them is an
+estimate.
+
+================== ====================== ===== ===============================
+use                macro                  count sizing
+================== ====================== ===== ===============================
+block buffer       ``fakeram_256x128``    2     a frame needs 14 x 16 + 2 = 226
+                                                of 256 words: carry, frame,
+                                                tail
+decision history   ``fakeram_256x128``    2     256 steps x 16 decoders x 8 bits
+reorder            ``fakeregfile_128x64`` 2     224 of 256 decision words a
+                                                frame, two a row, masked writes
+echo delay lines   ``fakeregfile_64x64``  2     one per tap, 128 decision words
+                                                of 32 bits, two a row. The
+                                                longest delay needs words back
+                                                to w - 126, so two words spare
+                                                cover the write latency
+pattern            ``fakeregfile_64x64``  1     64 accumulators of 24 bits
+accumulators
+================== ====================== ===== ===============================
+
+For IR drop each 256 x 128 macro counts 8 mW and each two-port macro 3 mW,
+which are estimates.
