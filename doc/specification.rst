@@ -243,7 +243,10 @@ not take effect.
 
 Both resets together, at their minimum length from any state, return the
 block to its reset state. A transfer is accepted from the first cycle after
-a reset ends.
+a reset ends. For the AHB port a core reset ends when the fabric sees it end,
+two ``fabric_clk`` edges after ``core_rst_n`` rises. The fabric takes the core
+reset from the pin, so after both resets together the first access after the
+fabric reset ends is accepted.
 
 Clock gating and test
 ---------------------
@@ -251,8 +254,8 @@ Clock gating and test
 Every pipeline group and every sub-decoder has its own clock gate. A gate is
 enabled by its group's valid bits or by its domain's synchronized reset, so
 every gated register sees the synchronous reset. The gates' test enable is
-``scan_en``. All registers except those of the pass-through, the clock gates'
-latches and the reset synchronizers sit behind a gate.
+``scan_en``. All registers except those of the pass-through and of the
+synchronizers sit behind a gate.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run
 at 100 MHz from one tester source. All flip-flops become scan flip-flops

@@ -1,0 +1,20 @@
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // verilator lint_off LATCH
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+  // verilator lint_on LATCH
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
