@@ -262,17 +262,22 @@ module turmeric_adapt (
   end
 
   // shadow table and written flags
-  always @(posedge shadow_clk) begin
-    if (rst) begin
-      written <= 64'd0;
-      for (entry = 0; entry < 64; entry = entry + 1) begin
-        shadow[8*entry +: 8] <= initial_entry(entry[1:0]);
+  // one always block per entry: Yosys kept only the first entry of a loop
+  // reset that shared its block with an indexed part-select write
+  genvar pattern;
+  generate
+    for (pattern = 0; pattern < 64; pattern = pattern + 1) begin : shadow_entry
+      always @(posedge shadow_clk) begin
+        if (rst) begin
+          written[pattern] <= 1'b0;
+          shadow[8*pattern +: 8] <= initial_entry(pattern % 4);
+        end else if (s4_pattern == pattern) begin
+          written[pattern] <= 1'b1;
+          shadow[8*pattern +: 8] <= entry_value;
+        end
       end
-    end else begin
-      written[s4_pattern] <= 1'b1;
-      shadow[8*s4_pattern +: 8] <= entry_value;
     end
-  end
+  endgenerate
 
   // pending and working copies
   always @(posedge pending_clk) begin

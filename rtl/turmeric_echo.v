@@ -110,7 +110,7 @@ module turmeric_echo #(
   // clock gates
   wire canceller_enable = rst | word_valid | word_flush | s1_valid | s1_flush | s2_valid | s2_flush |
                           s3_valid | s3_flush | s4_valid | s4_flush | s5_valid | s5_flush;
-  wire lms_enable_clock = rst | word_valid | s1_valid | s5_valid | s6_valid | (|weight_write) | (|weight_load);
+  wire lms_enable_clock = rst | s1_valid | s5_valid | s6_valid | (|weight_write) | (|weight_load);
   wire canceller_clk;
   wire lms_clk;
 
@@ -440,8 +440,9 @@ module turmeric_echo #(
     end
   end
 
-  // the step for the next word is read a cycle ahead, in the cycle its word is
-  // framed, so the slot lookup stays out of the weight update
+  // the step for the next word is read ahead to keep the slot lookup out of the
+  // weight update. its slot was written seven words earlier, so every open edge
+  // after the previous word entered stage 2 loads the same value.
   wire [2:0] next_apply_slot = apply_slot + {2'd0, s1_valid};
 
   always @(posedge lms_clk) begin
