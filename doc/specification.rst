@@ -292,3 +292,115 @@ accumulators
 
 For IR drop each 256 x 128 macro counts 8 mW and each two-port macro 3 mW,
 which are estimates.
+
+Size
+----
+
+The first synthesis of the full design, at the slow corner with
+``SUBDECODERS`` = 16 and the hierarchy kept for counting, gave 111,651 cells
+(flat synthesis 99,322). The plan's estimate was about 70,000.
+
+======================================== ========= ===========
+unit                                     cells     plan
+======================================== ========= ===========
+sub-decoders, 16 x 5,013                 80,208    54,400
+echo canceller with delay-line control   13,539    2,500
+table adaptation and the three tables    7,436     4,300
+input framing and block buffer           1,888     700
+history, traceback, transpose            3,672     3,200
+reorder and output                       908       300
+pass-through                             1,056     550
+AHB slave, bridge and registers          2,795     2,500
+======================================== ========= ===========
+
+A sub-decoder holds 3,353 cells of its own and four add-compare-select
+units of 415 cells. The canceller is over its estimate because each of its 32
+lane products is a shift-and-add of a 10-bit weight, with rounding and
+saturation for every lane. Flat synthesis merges logic across the units and
+gives 99,322 cells, within 1.5 times the planned 104,000.
+
+``SUBDECODERS`` stays at 16, although the count nearest 52,000 cells would be
+the lowest allowed. Half load accepts 0.5 words a cycle and full load
+``14 x SUBDECODERS / 256``, so at 13 sub-decoders half load needs at least
+70% of full-load power before any fixed power is counted, above the 65%
+limit. At 16 the ratio is 57% before fixed power.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with the long edges north and south. At the
+first synthesis the cells take 12,671 um2, 13,634 um2 once every flip-flop is
+a scan flip-flop, and the macros 6,882 um2. At 54% utilization this gives a
+core of 275.40 x 137.70 um inside a die of 279.72 x 142.02 um. The 84 um
+RAMs fit the height with 53 um of rows above them.
+
+The data flow runs west to east:
+
+============================= ====================================================
+region (west to east)         contents
+============================= ====================================================
+west strip                    input registers, echo canceller, the two delay-line
+                              RAMs
+block-buffer column           both block-buffer RAMs, flush with the south edge,
+                              pins facing east, an 8 um channel between them
+centre                        sub-decoder array, the working table and the
+                              accumulator RAM at its centroid
+history column                both history RAMs, flush with the south edge, pins
+                              facing west
+east strip                    traceback, transpose, the two reorder RAMs, output
+                              registers
+============================= ====================================================
+
+The transmit bus runs straight from its north pins to its south pins through
+a macro-free column in the east third of the decoder array. Its first bank
+lies next to the north pins and its second next to the south pins. Pins are
+placed by interface:
+
+=========== ======================================================
+edge        pins
+=========== ======================================================
+west        ``in_*``
+east        ``out_*``
+north       ``tx_in`` (east third), AHB (west half), clocks and
+            resets (middle)
+south       ``tx_out`` (below ``tx_in``), ``scan_*`` and
+            ``test_mode`` (west half)
+=========== ======================================================
+
+Signals use M2 to M7. The power grid uses the M1 and M2 cell rails, M9
+straps of each net every 10 um, M8 over the memories to reach their M4 power
+pins, and via stacks between them. The static IR drop limit is 3% per rail,
+measured from the M9 straps. The chip grid above the block adds its own drop
+and must be budgeted at the chip level.
+
+Clocks and timing
+-----------------
+
+``core_clk`` runs at 1.0 ns at SS (0.63 V, 100 C), with hold also met at FF.
+Setup uncertainty is 30 ps and hold uncertainty 10 ps, with 5% early and late
+derates on cells and nets and 10% on the macros, whose views are typical
+only. A register-to-register path therefore has about 900 ps of logic and
+wire after the clock-to-output and setup of its registers.
+
+``fabric_clk`` runs at 2.5 ns with 75 ps setup and 10 ps hold uncertainty.
+The paths between the clocks are bounded by ``set_max_delay`` of 1.0 ns with
+no hold check. Each ends at a two-stage synchronizer or at data that the
+four-phase handshake holds stable while the request is high.
+
+Port budgets count from the mean clock arrival at the port registers, which
+are ordinary leaves of the balanced tree and lie within 30 ps of the mean at
+every corner. Inputs have 400 ps (samples), 450 ps (``out_ready``), 550 ps
+(transmit) and 1.1 ns (AHB) outside the block, so each input register sees
+between 420 ps and 1.3 ns of wire and buffering after uncertainty and
+derates.
+
+The planned critical paths are the add-compare-select loop and the
+reference select with the branch metrics in the sub-decoders, and the
+accumulator update loop in the adaptation. The loop compares all six
+candidate pairs of a state at once by the sign of their 10-bit difference.
+The accumulator update is one three-operand addition, because the low 16 bits
+of ``y << 16`` are zero.
+
+In ``shift`` both clocks run at 10 ns from one tester source, so the two
+domains are timed together there, and every port is held to 40% of the
+period.

@@ -1,0 +1,52 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+VERILATOR ?= verilator
+BUILD := build
+
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MODELS := $(wildcard models/*.v)
+TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: all sim vectors check-vectors lint reset-x check-function check-flow clean
+
+all: sim
+
+include flow/Makefile.inc
+
+# reference model and vectors
+vectors:
+	$(PYTHON) model/generate_cases.py
+
+check-vectors:
+	$(PYTHON) model/turmeric_model.py --selftest
+	$(PYTHON) model/generate_cases.py --out $(BUILD)/cases
+	diff -r -x README tests/cases $(BUILD)/cases
+
+# own bench build, same sources as the signoff bench
+$(BUILD)/sim/Vturmeric_tb: $(RTL) $(MODELS) $(BENCH)
+	mkdir -p $(BUILD)/sim
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module turmeric_tb --timescale 1ns/1ps \
+	  -Mdir $(BUILD)/sim -o Vturmeric_tb $(RTL) $(MODELS) $(BENCH) >$(BUILD)/sim/build.log 2>&1 || (tail -30 $(BUILD)/sim/build.log; false)
+
+sim: $(BUILD)/sim/Vturmeric_tb
+	@for t in $(TESTS); do \
+	  printf '%-14s ' $$t; \
+	  timeout 120 $(BUILD)/sim/Vturmeric_tb +test=$$t +period_ns=1.0 >$(BUILD)/sim/$$t.log 2>&1; \
+	  tail -1 $(BUILD)/sim/$$t.log; \
+	done
+
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-fatal --top-module turmeric $(RTL) $(MODELS)
+
+reset-x:
+	bash scripts/check_reset_x.sh
+
+# checks that CI runs on every landing
+check-function:
+	signoff run signoff/turmeric.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j 6
+
+check-flow: place-check
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/cases
