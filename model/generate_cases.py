@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import argparse
 import math
 import random
 import sys
@@ -8,8 +9,8 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 
-from turmeric_model import (ECHO_DELAY1, ECHO_DELAY2, LANES, MU, SUBDECODERS, WORDS_PER_BLOCK, Turmeric,
-                            level, sat8, unpack_decisions)
+from turmeric_model import (ACC_BASE, CONTROL, ECHO_DELAY1, ECHO_DELAY2, LANES, MU, SUBDECODERS, WORDS_PER_BLOCK,
+                            Turmeric, level, sat8, unpack_decisions)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -164,11 +165,68 @@ def short():
     return [], stream.entries
 
 
+def delay_change():
+    channel = Channel(seed=17, delays=(300, 1200), echoes=(10.0, 8.0), noise=5.0)
+    stream = Stream(channel)
+    stream.frames(3)
+
+    # both echoes move during a gap, and the delays follow them
+    channel.delays = (250, 1603)
+    first = len(stream.entries)
+    stream.words(FRAME, sof=True, gap_at=0)
+    stream.entries[first]["changes"] = [(ECHO_DELAY1, 250), (ECHO_DELAY2, 1603)]
+    stream.frames(2)
+    return [(ECHO_DELAY1, 300), (ECHO_DELAY2, 1200), (MU, 4)], stream.entries
+
+
+# every transition but a self-loop is far from every sample, so each path keeps
+# its state and a block decides the symbol of its end state. The last two steps
+# of a block move the best state from 0 to 2, and the last word of frames 0 and 3
+# pulls block 0 of the next frame back to 0 through its carry.
+SELF_REFERENCES = (-16, -16, 16, 16)
+FAR_REFERENCE = 127
+END_STATE_FRAMES = 6
+CARRY_FRAMES = (0, 3)
+
+
+def end_state():
+    settings = [(CONTROL, 0)]
+    for p in range(64):
+        a = (p >> 2) & 3
+        b = p & 3
+        reference = SELF_REFERENCES[b] if a == b else FAR_REFERENCE
+        settings.append((ACC_BASE + 4 * p, reference << 16))
+
+    entries = []
+    for frame in range(END_STATE_FRAMES):
+        for word in range(FRAME):
+            samples = [0] * LANES
+            if word % WORDS_PER_BLOCK == 0:
+                samples[14] = -8
+                samples[15] = 12
+            if word == FRAME - 1 and frame in CARRY_FRAMES:
+                samples[0] = -8
+                samples[1] = -8
+            entries.append(dict(sof=word == 0, gap=False, codes=None, samples=samples))
+    return settings, entries
+
+
 def adapted_frame(model):
     pattern = 21 * ADAPTED_CODE
     patterns = model.history.patterns[-FRAME:]
     if patterns != [pattern] * FRAME:
         sys.exit(f"last frame misses pattern {pattern} in {FRAME - patterns.count(pattern)} words")
+
+
+def single_symbol_blocks(model):
+    for index, frame in enumerate(model.frames):
+        for block in range(SUBDECODERS):
+            words = frame.words[WORDS_PER_BLOCK * block:WORDS_PER_BLOCK * (block + 1)]
+            carried = block == 0 and index - 1 in CARRY_FRAMES
+            ends_low = block == SUBDECODERS - 1 and index in CARRY_FRAMES
+            expected = 0 if carried or ends_low else 0xAAAAAAAA
+            if words != [expected] * WORDS_PER_BLOCK:
+                sys.exit(f"frame {index} block {block} does not decide {expected:08x} throughout")
 
 
 CASE_BUILDERS = {
@@ -178,6 +236,8 @@ CASE_BUILDERS = {
     "adapt_mu4": (adapt_mu4, adapted_frame),
     "adapt_mu12": (adapt_mu12, adapted_frame),
     "short": (short, None),
+    "delay_change": (delay_change, None),
+    "end_state": (end_state, single_symbol_blocks),
 }
 
 
@@ -188,6 +248,10 @@ def run(settings, entries):
     for address, data in settings:
         model.write(address, data)
     for index, entry in enumerate(entries):
+        if "changes" in entry:
+            model.end_stream()
+            for address, data in entry["changes"]:
+                model.write(address, data)
         model.accept(entry["samples"], entry["sof"], entry["gap"], tag=index)
     model.end_stream()
     return model
@@ -197,17 +261,25 @@ def hex_word(address, data):
     return f"{address:03x}{data & 0xFFFFFFFF:08x}"
 
 
-def write_case(name, settings, entries, model):
-    folder = CASES / name
+def write_case(folder, settings, entries, model):
     folder.mkdir(parents=True, exist_ok=True)
 
     lines = [hex_word(address, data) for address, data in settings]
     lines.append(hex_word(END, 0))
     (folder / "settings.hex").write_text("\n".join(lines) + "\n")
 
+    # one change point a case, written after a gap while the block is empty
+    changed = [entry for entry in entries if "changes" in entry]
+    if len(changed) > 1 or any(not entry["gap"] for entry in changed):
+        sys.exit(f"{folder.name}: a case has one change at most, and only after a gap")
+    if changed:
+        lines = [hex_word(address, data) for address, data in changed[0]["changes"]]
+        lines.append(hex_word(END, 0))
+        (folder / "settings2.hex").write_text("\n".join(lines) + "\n")
+
     lines = []
     for entry in entries:
-        flags = int(entry["sof"]) | int(entry["gap"]) << 1
+        flags = int(entry["sof"]) | int(entry["gap"]) << 1 | int("changes" in entry) << 2
         data = "".join(f"{sample & 0xFF:02x}" for sample in reversed(entry["samples"]))
         lines.append(f"{flags:x}{data}")
     lines.append("8" + "0" * 32)
@@ -237,6 +309,8 @@ def error_rates(entries, model):
     for frame in model.frames[2:]:
         for tag, word in zip(frame.tags, frame.words):
             sent = entries[tag]["codes"]
+            if sent is None:
+                continue
             decided = unpack_decisions(word)
             sliced = history.decisions[LANES * position[tag]:LANES * (position[tag] + 1)]
             symbols += LANES
@@ -246,9 +320,13 @@ def error_rates(entries, model):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=CASES)
+    arguments = parser.parse_args()
+
     start = time.time()
-    CASES.mkdir(parents=True, exist_ok=True)
-    (CASES / "README").write_text(
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    (arguments.out / "README").write_text(
         "These files are generated by python3 model/generate_cases.py from the reference model.\n"
         "Do not edit them by hand.\n")
 
@@ -258,13 +336,15 @@ def main():
         model = run(settings, entries)
         if check:
             check(model)
-        write_case(name, settings, entries, model)
+        write_case(arguments.out / name, settings, entries, model)
 
         symbols, detector_errors, slicer_errors = error_rates(entries, model)
-        detector = detector_errors / symbols
-        slicer = slicer_errors / symbols
         weights = "/".join(str(weight) for weight in model.weights)
-        print(f"{name:<12} {len(entries):>6} {len(model.frames):>6} {symbols:>8} {detector:>13.2e} {slicer:>11.2e} {weights:>9}")
+        if symbols:
+            rates = f"{detector_errors / symbols:>13.2e} {slicer_errors / symbols:>11.2e}"
+        else:
+            rates = f"{'-':>13} {'-':>11}"
+        print(f"{name:<12} {len(entries):>6} {len(model.frames):>6} {symbols:>8} {rates} {weights:>9}")
     print(f"generated in {time.time() - start:.1f} s")
 
 

@@ -164,6 +164,7 @@ class Turmeric:
         self.levels = list(NOMINAL_LEVELS)
         self.mu = 8
         self.delays = [64, 128]
+        self.delays_used = list(self.delays)
         self.weights = [0, 0]
         self.step_queue = []
         self.counters = {address: 0 for address in COUNTERS}
@@ -283,6 +284,13 @@ class Turmeric:
             self.weights = [saturate(weight + step, -512, 511) for weight, step in zip(self.weights, steps)]
         history.weights_used.append(tuple(self.weights))
 
+        # the first word with a changed delay has no echo term in the lanes below D mod 16
+        first_lane = [0, 0]
+        for k in range(2):
+            if self.delays[k] != self.delays_used[k]:
+                first_lane[k] = self.delays[k] % LANES
+        self.delays_used = list(self.delays)
+
         samples = []
         codes = []
         sums = [0, 0]
@@ -292,7 +300,7 @@ class Turmeric:
             echoes = []
             for k in range(2):
                 source = n - self.delays[k]
-                echo = level(history.decisions[source]) if source >= 0 else 0
+                echo = level(history.decisions[source]) if source >= 0 and i >= first_lane[k] else 0
                 value -= self.weights[k] * echo
                 echoes.append(echo)
             y = sat8(round_shift(value, 4))
@@ -448,6 +456,19 @@ def selftest():
     check("weight register", signed(model.read(ECHO_WEIGHT1), 32), 18)
     check("weight 2 disabled", model.read(ECHO_WEIGHT2), 0)
     check("first cancelled word", model.history.samples[14][0], 99)
+
+    # delay change between words
+    model = Turmeric()
+    model.write(CONTROL, 0)
+    model.write(ECHO_WEIGHT1, 16)
+    for _ in range(8):
+        model.accept([96] * LANES, sof=True)
+    model.write(ECHO_DELAY1, 70)
+    model.accept([96] * LANES, sof=True)
+    model.write(ECHO_DELAY1, 70)
+    model.accept([96] * LANES, sof=True)
+    check("first word after a delay change", model.history.samples[8], [96] * 6 + [93] * 10)
+    check("same delay written again", model.history.samples[9], [93] * LANES)
 
     # framing and table copies with one sub-decoder
     model = Turmeric(subdecoders=1)

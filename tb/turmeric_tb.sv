@@ -22,6 +22,9 @@ module turmeric_tb;
   localparam logic [11:0] ADDRESS_ECHO_WEIGHT1 = 12'h01C;
   localparam logic [11:0] ADDRESS_ECHO_WEIGHT2 = 12'h020;
   localparam logic [11:0] ADDRESS_FRAMES_IN = 12'h024;
+  localparam logic [11:0] ADDRESS_FRAMES_OUT = 12'h028;
+  localparam logic [11:0] ADDRESS_DROPPED_WORDS = 12'h02C;
+  localparam logic [11:0] ADDRESS_ABANDONED_FRAMES = 12'h030;
   localparam logic [11:0] ADDRESS_FLUSHES = 12'h034;
   localparam logic [11:0] ADDRESS_ACC = 12'h100;
   localparam logic [11:0] ADDRESS_TABLE = 12'h200;
@@ -123,6 +126,7 @@ module turmeric_tb;
   logic [35:0] output_words [0:WORD_LIMIT-1];
   logic [511:0] frame_tables [0:FRAME_LIMIT-1];
   logic [43:0] settings_lines [0:LINE_LIMIT-1];
+  logic [43:0] change_lines [0:LINE_LIMIT-1];
   logic [43:0] final_lines [0:LINE_LIMIT-1];
   int case_frames = 0;
   int case_words = 0;
@@ -142,6 +146,10 @@ module turmeric_tb;
   int gap_left = 0;
   int pace = PACE_FULL;
   int stall_cycles = 0;
+  bit change_waiting = 1'b0;
+  bit change_applied = 1'b0;
+  bit single_pending = 1'b0;
+  logic single_sof = 1'b0;
 
   int ready_mode = READY_HIGH;
   int monitor_mode = MONITOR_IGNORE;
@@ -182,8 +190,13 @@ module turmeric_tb;
     fabric_reset_stages <= {fabric_reset_stages[0], fabric_rst_n};
   end
 
-  wire core_in_reset = !core_reset_stages[1];
-  wire fabric_in_reset = !fabric_reset_stages[1];
+  // with test_mode high a reset follows its pin. A cycle then counts as in reset
+  // from the pin's fall, but the ports are judged only once an edge has seen the
+  // pin low and while it stays low.
+  wire core_in_reset = test_mode ? !core_reset_stages[0] || !core_rst_n : !core_reset_stages[1];
+  wire core_reset_held = test_mode ? !core_reset_stages[0] && !core_rst_n : !core_reset_stages[1];
+  wire fabric_in_reset = test_mode ? !fabric_reset_stages[0] || !fabric_rst_n : !fabric_reset_stages[1];
+  wire fabric_reset_held = test_mode ? !fabric_reset_stages[0] && !fabric_rst_n : !fabric_reset_stages[1];
 
   function automatic void fail(input string reason);
     $display("BENCH FAIL %s: %s (core cycle %0d, %0.3f ns)", test_name, reason, core_cycle, $realtime);
@@ -296,6 +309,25 @@ module turmeric_tb;
       fail({"no end of stream in input.hex of ", name});
     end
 
+    // register changes during the stream
+    found = 1'b0;
+    for (int i = 0; i < WORD_LIMIT && !input_words[i][131] && !found; i++) begin
+      found = input_words[i][130];
+    end
+    if (found) begin
+      foreach (change_lines[i]) begin
+        change_lines[i] = '0;
+      end
+      $readmemh({folder, "settings2.hex"}, change_lines);
+      found = 1'b0;
+      for (int i = 0; i < LINE_LIMIT && !found; i++) begin
+        found = change_lines[i][43:32] == ADDRESS_END;
+      end
+      if (!found) begin
+        fail({"no end line in settings2.hex of ", name});
+      end
+    end
+
     case_frames = 0;
     case_words = 0;
     while (case_words < WORD_LIMIT && !output_words[case_words][35]) begin
@@ -342,6 +374,7 @@ module turmeric_tb;
       if (word_arrived) begin
         word_arrived = 1'b0;
         gap_left = word[129] ? GAP_CYCLES : 0;
+        change_applied = 1'b0;
       end
       if (word[131]) begin
         stream_running = 1'b0;
@@ -350,6 +383,9 @@ module turmeric_tb;
       end else if (gap_left > 0) begin
         gap_left--;
         idle_inputs();
+      end else if (word[130] && !change_applied) begin
+        change_waiting = 1'b1;
+        idle_inputs();
       end else if (offer_now()) begin
         in_valid = 1'b1;
         in_sof = word[128];
@@ -357,6 +393,10 @@ module turmeric_tb;
       end else begin
         idle_inputs();
       end
+    end else if (single_pending) begin
+      in_valid = 1'b1;
+      in_sof = single_sof;
+      in_data = random_word();
     end else begin
       idle_inputs();
     end
@@ -384,7 +424,7 @@ module turmeric_tb;
     end
 
     // core reset
-    if (reset_checks && core_in_reset) begin
+    if (reset_checks && core_reset_held) begin
       if (in_ready !== 1'b0) begin
         fail("in_ready high while the core domain is in reset");
       end
@@ -412,6 +452,7 @@ module turmeric_tb;
     end
     if (in_valid && in_ready && !random_traffic) begin
       word_accepted = 1'b1;
+      single_pending = 1'b0;
     end
     if (stream_running && in_valid && !in_ready) begin
       stall_cycles++;
@@ -508,7 +549,7 @@ module turmeric_tb;
         hready = hreadyout;
       end
       #(fabric_period / 4.0);
-      if (reset_checks && fabric_in_reset && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      if (reset_checks && fabric_reset_held && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
         fail("hreadyout low or hresp high while the fabric reset lasts");
       end
     end
@@ -751,6 +792,7 @@ module turmeric_tb;
     input_done = 1'b0;
     gap_left = 0;
     stall_cycles = 0;
+    change_waiting = 1'b0;
     pace = pace_mode;
     output_index = 0;
     expected_frame = -1;
@@ -764,6 +806,7 @@ module turmeric_tb;
   task automatic stop_stream();
     stream_running = 1'b0;
     random_traffic = 1'b0;
+    change_waiting = 1'b0;
     word_accepted = 1'b0;
     monitor_mode = MONITOR_SILENT;
   endtask
@@ -777,6 +820,9 @@ module turmeric_tb;
 
     while (!input_done) begin
       core_control_point();
+      if (change_waiting) begin
+        apply_change();
+      end
     end
     waited = 0;
     while (!output_complete()) begin
@@ -790,6 +836,38 @@ module turmeric_tb;
     end
     wait_core_cycles(IDLE_CYCLES);
     monitor_mode = MONITOR_SILENT;
+  endtask
+
+  // settings2 of the case, once every frame so far has left the block
+  task automatic apply_change();
+    logic [31:0] frames_in;
+    logic [31:0] frames_out;
+    int start;
+
+    start = core_cycle;
+    do begin
+      register_read(ADDRESS_FRAMES_IN, frames_in);
+      register_read(ADDRESS_FRAMES_OUT, frames_out);
+      if (core_cycle - start > DELIVERY_LIMIT) begin
+        fail($sformatf("%s: FRAMES_OUT %0d short of FRAMES_IN %0d before the register change", case_name, frames_out, frames_in));
+        break;
+      end
+    end while (frames_out != frames_in);
+    for (int i = 0; i < LINE_LIMIT && change_lines[i][43:32] != ADDRESS_END; i++) begin
+      register_write(change_lines[i][43:32], change_lines[i][31:0]);
+    end
+    change_waiting = 1'b0;
+    change_applied = 1'b1;
+  endtask
+
+  // one word, with in_valid high only in the cycle that accepts it
+  task automatic offer_single_word(input bit sof, input int idle_cycles);
+    single_sof = sof;
+    single_pending = 1'b1;
+    while (single_pending) begin
+      core_control_point();
+    end
+    wait_core_cycles(idle_cycles);
   endtask
 
   task automatic play_case(input string name, input int pace_mode, input bit check_final);
@@ -885,17 +963,42 @@ module turmeric_tb;
     finish_stream();
     ready_mode = READY_HIGH;
     check_final_values();
+
+    // end states and carries, with frames waiting in both buffers
+    core_reset_pulse();
+    wait_bus_settled();
+    ready_mode = READY_RANDOM;
+    play_case("end_state", PACE_FULL, 1'b1);
+    ready_mode = READY_HIGH;
   endtask
 
   task automatic run_framing();
     power_on_reset();
     garbage_when_idle = 1'b1;
     play_case("framing", PACE_FULL, 1'b1);
+
+    // lone words while a frame start is due, the input idle around each
+    for (int i = 0; i < 3; i++) begin
+      offer_single_word(1'b0, 20);
+    end
+    for (int i = 0; i < 3; i++) begin
+      offer_single_word(1'b1, 20);
+    end
+    register_expect(ADDRESS_DROPPED_WORDS, final_value(ADDRESS_DROPPED_WORDS) + 32'd3, "DROPPED_WORDS after lone words");
+    register_expect(ADDRESS_ABANDONED_FRAMES, final_value(ADDRESS_ABANDONED_FRAMES) + 32'd2,
+                    "ABANDONED_FRAMES after lone words");
+    register_expect(ADDRESS_FRAMES_IN, final_value(ADDRESS_FRAMES_IN), "FRAMES_IN after lone words");
+    register_expect(ADDRESS_FLUSHES, final_value(ADDRESS_FLUSHES), "FLUSHES after lone words");
   endtask
 
   task automatic run_echo();
     power_on_reset();
     play_case("echo", PACE_FULL, 1'b1);
+
+    // delays changed between frames while the block is empty
+    core_reset_pulse();
+    wait_bus_settled();
+    play_case("delay_change", PACE_FULL, 1'b1);
   endtask
 
   task automatic run_adapt();
@@ -1289,6 +1392,16 @@ module turmeric_tb;
     end
   endtask
 
+  function automatic logic [31:0] final_value(input logic [11:0] address);
+    for (int i = 0; i < LINE_LIMIT && final_lines[i][43:32] != ADDRESS_END; i++) begin
+      if (final_lines[i][43:32] == address) begin
+        return final_lines[i][31:0];
+      end
+    end
+    fail($sformatf("no final value for 0x%03x in %s", address, case_name));
+    return '0;
+  endfunction
+
   function automatic logic [31:0] settings_value(input logic [11:0] address);
     logic [31:0] value;
 
@@ -1371,6 +1484,95 @@ module turmeric_tb;
     end
     garbage_when_idle = 1'b0;
     play_case("short", PACE_FULL, 1'b1);
+
+    switch_test_mode(1'b1);
+    test_mode_checks();
+    switch_test_mode(1'b0);
+    check_reset_values(1'b0, 23);
+    play_case("short", PACE_FULL, 1'b1);
+  endtask
+
+  // test_mode changes only while both resets are held
+  task automatic switch_test_mode(input bit mode);
+    core_drive_point();
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    fabric_resets++;
+    repeat (core_reset_cycles) begin
+      core_drive_point();
+    end
+    test_mode = mode;
+    core_drive_point();
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    wait_bus_settled();
+  endtask
+
+  // test_mode high and scan_en low, so the resets follow their pins
+  task automatic test_mode_checks();
+    logic [31:0] value;
+    bit error_response;
+    int subdecoders;
+
+    // bus accesses through both halves of the handshake
+    read_subdecoders(subdecoders);
+    register_write(ADDRESS_THRESHOLDS, 32'h0038_F4C8);
+    register_expect(ADDRESS_THRESHOLDS, 32'h0038_F4C8, "THRESHOLDS in test mode");
+    register_write(ADDRESS_ACC + 12'h014, 32'h00AB_CDEF);
+    register_expect(ADDRESS_ACC + 12'h014, 32'hFFAB_CDEF, "ACC in test mode");
+
+    // in_ready falls once one edge has seen core_rst_n low
+    core_control_point();
+    if (in_ready !== 1'b1) begin
+      fail("in_ready low in test mode with the block idle");
+    end
+    fork
+      core_reset_pulse();
+      begin
+        @(negedge core_rst_n);
+        core_control_point();
+        if (in_ready !== 1'b0) begin
+          fail("in_ready high in test mode after an edge with core_rst_n low");
+        end
+      end
+    join
+    wait_bus_settled();
+    check_reset_values(1'b0, 5);
+
+    // core reset in mid-traffic, short offered from its first cycle
+    load_case("short");
+    apply_settings();
+    start_stream(PACE_FULL, MONITOR_COMPARE);
+    while (sof_seen < 1) begin
+      core_control_point();
+    end
+    wait_core_cycles(50);
+    fork
+      core_reset_pulse();
+      begin
+        wait_core_reset_active();
+        stop_stream();
+        load_case("short");
+        start_stream(PACE_FULL, MONITOR_COMPARE);
+        expect_accept_after_reset = 1'b1;
+      end
+    join
+    finish_stream();
+    check_final_values();
+
+    // fabric reset inside a read
+    fork
+      bus_transfer(1'b0, ADDRESS_MU, 32'h0, 3'd2, value, error_response);
+      begin
+        wait_fabric_cycles(2);
+        fabric_rst_n = 1'b0;
+        fabric_resets++;
+        wait_fabric_cycles(fabric_reset_cycles);
+        fabric_rst_n = 1'b1;
+      end
+    join
+    wait_bus_settled();
+    register_expect(ADDRESS_MU, reset_value(ADDRESS_MU), "MU after a fabric reset in test mode");
   endtask
 
   initial begin
