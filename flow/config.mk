@@ -47,6 +47,5 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(TURMERIC_HOME)/flow/transmit_banks.tcl
-export POST_GLOBAL_PLACE_TCL = $(TURMERIC_HOME)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TURMERIC_HOME)/flow/place.tcl
 export POST_DETAIL_PLACE_TCL = $(TURMERIC_HOME)/flow/connect_supplies.tcl

@@ -32,54 +32,40 @@ proc bank_flop {net direction} {
   return ""
 }
 
-# a band of the core along one edge, over the columns of the given pins
-proc bank_region {name pins edge depth} {
-  global bank_block
-  set dbu [$bank_block getDbUnitsPerMicron]
-  set core [$bank_block getCoreArea]
-  set left [$core xMax]
-  set right [$core xMin]
-  foreach pin $pins {
-    set box [[lindex [[$bank_block findBTerm $pin] getBPins] 0] getBBox]
-    set left [expr {min($left, [$box xMin])}]
-    set right [expr {max($right, [$box xMax])}]
-  }
-  set margin [expr {2 * $dbu}]
-  set band [expr {round($depth * $dbu)}]
-  if {$edge eq "north"} {
-    set low [expr {[$core yMax] - $band}]
-    set high [$core yMax]
-  } else {
-    set low [$core yMin]
-    set high [expr {[$core yMin] + $band}]
-  }
-  set region [odb::dbRegion_create $bank_block $name]
-  odb::dbBox_create $region [expr {$left - $margin}] $low [expr {$right + $margin}] $high
-  return $region
-}
+# both transmit banks go next to their pins, in a block of rows beside the edge,
+# so the bus crosses the block in one straight run between them; the placer
+# alone spreads them over the whole height, since their slack is large
+set dbu [$bank_block getDbUnitsPerMicron]
+set core [$bank_block getCoreArea]
+set row_height [expr {round(0.27 * $dbu)}]
+set column_width [expr {round(1.458 * $dbu)}]
+set rows 10
 
-# both transmit banks stay within 10 um of their pins, so the bus crosses the
-# block in one straight run between them
-set inputs {}
-set outputs {}
+set bits {}
 for {set bit 0} {$bit < 264} {incr bit} {
-  lappend inputs "tx_in\[$bit\]"
-  lappend outputs "tx_out\[$bit\]"
-}
-set north [bank_region transmit_north $inputs north 8]
-set south [bank_region transmit_south $outputs south 8]
-set north_group [odb::dbGroup_create $north transmit_north]
-set south_group [odb::dbGroup_create $south transmit_south]
-
-set placed 0
-foreach input $inputs output $outputs {
+  set input "tx_in\[$bit\]"
+  set output "tx_out\[$bit\]"
   set first [bank_flop [[$bank_block findBTerm $input] getNet] forward]
   set second [bank_flop [[$bank_block findBTerm $output] getNet] backward]
   if {$first eq "" || $second eq ""} {
     utl::error FLW 30 "transmit_banks.tcl: no register found between $input and $output"
   }
-  $north_group addInst $first
-  $south_group addInst $second
-  incr placed
+  set pin_box [[lindex [[$bank_block findBTerm $input] getBPins] 0] getBBox]
+  lappend bits [list [$pin_box xMin] $first $second]
 }
-puts "transmit_banks: $placed bits held to the north and south bands"
+set bits [lsort -integer -index 0 $bits]
+set columns [expr {([llength $bits] + $rows - 1) / $rows}]
+set centre [expr {([lindex $bits 0 0] + [lindex $bits end 0]) / 2}]
+set site [expr {round(0.054 * $dbu)}]
+set left [expr {[$core xMin] + (($centre - $columns * $column_width / 2 - [$core xMin]) / $site) * $site}]
+
+set index 0
+foreach entry $bits {
+  lassign $entry pin first second
+  set x [expr {$left + ($index / $rows) * $column_width}]
+  set row [expr {$index % $rows}]
+  $first setLocation $x [expr {[$core yMax] - ($row + 1) * $row_height}]
+  $second setLocation $x [expr {[$core yMin] + $row * $row_height}]
+  incr index
+}
+puts "transmit_banks: $index bits placed beside the north and south pins"
