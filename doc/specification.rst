@@ -368,7 +368,7 @@ south       ``tx_out`` (below ``tx_in``), ``scan_*`` and
 =========== ======================================================
 
 Signals use M2 to M7. The power grid uses the M1 and M2 cell rails, M9
-straps of each net every 10 um, M8 over the memories to reach their M4 power
+straps of each net every 8 um, M8 over the memories to reach their M4 power
 pins, and via stacks between them. The static IR drop limit is 3% per rail,
 measured from the M9 straps. The chip grid above the block adds its own drop
 and must be budgeted at the chip level.

@@ -1,0 +1,34 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Timing is at SS in
+the function mode, with ideal clocks and placement parasitics. No run has
+reached the clock tree, so hold, routing overflow and DRC have not been
+measured yet. Area is the standard-cell area without macros. Timing figures
+rest on the abstract SRAM views and are estimates.
+
+===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
+run   state                      stage        WNS (ps)  TNS (ps)  hold   overflow  DRC   area (um2) record
+===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
+1     RTL of 260b0bb             synthesis    -         -         -      -         -     12,671     synthesis_trial
+2     first full placement       placement    -87.0     -257.3    -      -         -     -          place_reset_input_delay,
+                                                                                                     early_exception_reasons
+3     reset delays fixed         placement    -21.2     -25.9     -      -         -     -          floorplan_grid_channels
+4     M9 straps every 8 um       placement    -6.0      -9.3      -      -         -     -          -
+5     placement tuning           placement    -1.75     -1.75     -      -         -     -          -
+6     a8b94b7, CI, 5 threads     global pl.   failed    -         -      -         -     -          place_transmit_banks
+7     580b49f, CI, 4 threads     placement    -2.94     -2.94     -      -         -     -          place_transmit_banks
+===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
+
+Run 7 is the CI script on a fresh clone of commit 580b49f with an empty
+HOME. It took 32 minutes, and the same figures came out of an earlier run of
+that commit in another folder. Its function checks (lock, design, bench,
+coverage, mutants) and its placed checks all passed, with 54.1% utilization
+at the floorplan, 13.9% SLVT cells after placement and 16 scan chains of 825
+or 826 flip-flops. The one path that misses is in place_worst_path.
+
+Run 4 was the first to pass every placed check (constraints, unconstrained
+endpoints, macros, legality, supplies, floorplan and scan targets) and the
+early sign-off. The stand-in runs before run 2 found the repair buffers
+without supplies (place_buffer_supplies). The bench and mutant runs are
+recorded in bench_yosys_reading.
