@@ -36,5 +36,10 @@ flip-flops of one sub-decoder        468                   451
 standard-cell area                   about 10,000 um2      12,671 um2
 ==================================== ===================== ==============
 
+A second hierarchical run of the same sources counted 124,876 cells, with one
+add-compare-select at 610 cells instead of 415, because each kept module is
+mapped alone and the result moves between runs. The flat count is the one the
+flow and the size check use.
+
 Not run: a synthesis at 13, 14 or 15 sub-decoders. The power figures behind
 the choice are the ratio of accepted words, not a power run.
