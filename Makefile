@@ -8,7 +8,7 @@ MODELS := $(wildcard models/*.v)
 TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-.PHONY: all sim vectors check-vectors lint reset-x check-function check-flow clean
+.PHONY: all sim vectors check-vectors lint reset-x check-function check-flow signoff clean
 
 all: sim
 
@@ -47,6 +47,24 @@ check-function:
 	signoff run signoff/turmeric.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j 6
 
 check-flow: place-check
+
+# the whole level from a clean checkout: layout to GDS, hand-off views, the
+# full sign-off run and the project's own checks; every step runs even after
+# a failure so that the run shows all misses, and the time goes to the log
+RELEASE_CORES ?= 8
+signoff:
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory finish FLOW_CORES=$(RELEASE_CORES) >$(BUILD)/logs/finish.log 2>&1 || { echo "flow failed, see $(BUILD)/logs/finish.log"; status=1; }; \
+	$(MAKE) --no-print-directory handoff >$(BUILD)/logs/handoff.log 2>&1 || { echo "hand-off views failed"; status=1; }; \
+	signoff run signoff/turmeric.toml --out $(BUILD)/signoff/turmeric -j $(RELEASE_CORES) >$(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/logs/signoff.log; \
+	for check in own-checks scan-shift reset-x; do \
+	  $(MAKE) --no-print-directory $$check >$(BUILD)/logs/$$check.log 2>&1 || { echo "$$check failed"; status=1; }; \
+	  tail -1 $(BUILD)/logs/$$check.log; \
+	done; \
+	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/cases

@@ -4,8 +4,15 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
   error "turmeric.sdc: unknown mode $mode"
+}
+
+# the flow times function with scan_en left free, so that the chains' shift
+# paths and the clock gates' test enables get hold repair as well
+set scan_en_free [expr {$mode eq "flow"}]
+if {$mode eq "flow"} {
+  set mode func
 }
 
 # core clock
@@ -38,7 +45,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test controls
 if {$mode eq "func"} {
   # scan is off in function
-  set_case_analysis 0 [get_ports scan_en]
+  if {!$scan_en_free} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 
   # function uses the reset synchronizers
   set_case_analysis 0 [get_ports test_mode]
@@ -107,6 +116,11 @@ set_output_delay {*}$fabric_outside -min 0 $bus_outputs
 # scan and test
 set_input_delay {*}$core_outside -max $test_budget [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+if {$scan_en_free} {
+  # the scan enable switches only in shift, at 100 MHz, where the shift mode
+  # times it; the flow leaves it free only for hold repair on the shift paths
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_output_delay {*}$core_outside -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

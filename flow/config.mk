@@ -20,6 +20,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
+# constraints for the flow: function with scan_en left free (see the constraints)
+export SIGNOFF_MODE ?= flow
+export TURMERIC_SDC = $(SDC_FILE)
+
 # timing corners for every openroad stage
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -49,3 +53,19 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TURMERIC_HOME)/flow/place.tcl
 export POST_DETAIL_PLACE_TCL = $(TURMERIC_HOME)/flow/connect_supplies.tcl
+
+# clock tree
+# timing is repaired in the post-tree hook, once the constraints have been read
+# against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TURMERIC_HOME)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(TURMERIC_HOME)/flow/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# routing and finish
+# the register files have no layout, so their GDS cells stay empty
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(TURMERIC_HOME)/flow/final_layer_rc.tcl

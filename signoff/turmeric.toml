@@ -34,4 +34,39 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
 
 [power]
-workload = "test=workload"
+workload = "test=$load"
+
+# the bench run that gives the activity; the power ratios also run idle and half
+[vars]
+load = "workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from fabric_clk flip-flops to core_clk flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and reach only the first stage of a two-stage reset synchronizer in each clock that they reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_slave.request", "bus_bridge.acknowledge"]
+reason = "four-phase bus handshake: the request level into core_clk and the acknowledge level into fabric_clk, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_slave.request_address", "ahb_slave.request_write", "ahb_slave.request_write_data"]
+reason = "the bus request is held in fabric_clk registers while the request is high and captured in core_clk on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bus_bridge.read_data"]
+reason = "read data is held in core_clk registers while the acknowledge is high and captured in fabric_clk on the rising edge of the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "an AHB-Lite slave of single word registers needs neither burst nor protection information, and treats NONSEQ and SEQ alike"
