@@ -60,7 +60,9 @@ export POST_DETAIL_PLACE_TCL = $(TURMERIC_HOME)/flow/connect_supplies.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TURMERIC_HOME)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(TURMERIC_HOME)/flow/cts_post.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# no dummy loads: one of the large inverters that the builder adds for balance
+# found no legal site beside the history RAMs (DPL-0036)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
