@@ -13,6 +13,9 @@ BENCH := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('desig
 all: sim
 
 include flow/Makefile.inc
+include flow/handoff.mk
+include scripts/layout_checks.mk
+include scripts/checks.mk
 
 # reference model and vectors
 vectors:
@@ -30,11 +33,14 @@ $(BUILD)/sim/Vturmeric_tb: $(RTL) $(MODELS) $(BENCH)
 	  -Mdir $(BUILD)/sim -o Vturmeric_tb $(RTL) $(MODELS) $(BENCH) >$(BUILD)/sim/build.log 2>&1 || (tail -30 $(BUILD)/sim/build.log; false)
 
 sim: $(BUILD)/sim/Vturmeric_tb
-	@for t in $(TESTS); do \
+	@status=0; \
+	for t in $(TESTS); do \
 	  printf '%-14s ' $$t; \
 	  timeout 120 $(BUILD)/sim/Vturmeric_tb +test=$$t +period_ns=1.0 >$(BUILD)/sim/$$t.log 2>&1; \
-	  tail -1 $(BUILD)/sim/$$t.log; \
-	done
+	  grep -E '^BENCH (PASS|FAIL)' $(BUILD)/sim/$$t.log | tail -1 || echo "no verdict"; \
+	  grep -q '^BENCH PASS' $(BUILD)/sim/$$t.log || status=1; \
+	done; \
+	exit $$status
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-fatal --top-module turmeric $(RTL) $(MODELS)

@@ -71,6 +71,77 @@ held to the share of the 3% limit given in the specification.
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the LEF abstract, the netlist, the SPEF and
-Liberty timing views at SS and FF, each written in a session with one corner
-loaded, and the SDC of every mode.
+``make handoff`` writes the views of the routed block into ``build/handoff``
+and checks them. Every view comes from the flow's final database, so the
+views, the GDS and the sign-off run describe the same layout.
+
+====================== ==========================================================
+file                   contents
+====================== ==========================================================
+``turmeric.gds``       the layout, a copy of the flow's final GDS
+``turmeric.lef``       abstract of the outline and the pins, with every layer from
+                       M1 to M9 blocked over the whole block
+``turmeric.v``         gate-level netlist, without the fill, tap and decap cells
+``turmeric_ss.lib``    timing model at SS (0.63 V, 100 C)
+``turmeric_ff.lib``    timing model at FF (0.77 V, 0 C)
+``turmeric_ss.spef``   parasitics of the routed block, one file for each corner
+``turmeric_ff.spef``
+``turmeric.sdc``       function-mode constraints as read against the built tree
+``turmeric_shift.sdc`` shift-mode constraints as read against the built tree
+====================== ==========================================================
+
+The timing models are written by OpenSTA (``write_timing_model``) in
+function mode, with the clocks propagated through the built tree and the
+parasitics of the same corner annotated. Each corner is written in an
+OpenROAD session that has loaded only that corner's Liberty (the kit's SS or
+FF cells and the memory views). With both corners loaded in one session the
+fast model takes the slow corner's operating point and the slow clock
+latency in its clock-to-output arcs, which would hide hold misses at the
+chip level.
+
+The parasitics are extracted by OpenRCX with the kit's extraction rules. The
+kit has one set of rules, so both SPEF files carry the same resistance and
+capacitance, and the corners differ only in the cell views.
+
+The netlist and the abstract are written by OpenROAD (``write_verilog`` and
+``write_abstract_lef``), and the constraints by ``write_sdc`` after the
+block's constraints were read in each mode.
+
+The check that ends ``make handoff`` fails when a view is missing or empty
+(a SPEF without nets, or an SDC without the core clock, counts as empty),
+when a Liberty view does not state its corner's voltage and temperature,
+when a sample arc of the transmit path has the same delay in both models or
+a clock-to-output arc is not slower at SS, and when the pins of the abstract
+differ from the ports of the netlist in name or direction.
+
+Caveats
+~~~~~~~
+
+The memories are platform macros with abstract views and typical timing
+only. Their GDS cells are empty, because the kit gives them no layout, and
+the chip level must supply a layout for each of them. Inside the block their
+timing is derated by 10% at both corners, so every timing figure of the
+block that rests on them is an estimate. The port arcs of the models start
+or end at registers next to the pins and pass through no memory, but the
+block's own timing closure, on which the models depend, is such an estimate.
+
+The models hold the function mode only (``scan_en`` and ``test_mode`` at 0),
+so they have no scan paths. Shift timing at the chip level uses the netlist
+with its SPEF and ``turmeric_shift.sdc``.
+
+The models are written without the port driving cell of the block's
+constraints, because the model would otherwise count the driver of the clock
+ports into every arc. Input arcs therefore start from the transition that
+the chip level applies at the pin. The clock latency of the built tree is
+inside every arc.
+
+The block's derates (5% on cells and nets, 10% on the memories) hardly enter
+the models. Written from the clock-tree database with and without them, the setup and
+hold arcs came out the same, and the clock-to-output arcs carried the early derate only. The
+chip level must therefore apply its own on-chip variation to the
+``turmeric`` cell.
+
+The port delays in both SDC files refer to the clock pin of the register
+nearest the mean clock arrival inside the block (``-reference_pin``). They
+apply to the netlist with its SPEF, for example in flat timing of the chip,
+and not to the Liberty cell, whose arcs already count from the clock port.

@@ -14,7 +14,13 @@ stages.
 The block is one flat level named ``turmeric`` on ASAP7. It runs on
 ``core_clk`` at 1.0 GHz, with an AHB-Lite control port on ``fabric_clk`` at
 400 MHz. Ports and registers are given in the interface description
-(Turmeric-MLSE interface, all sections).
+(Turmeric-MLSE interface, all sections). Because there is no hardened
+partition inside it, timing and IR drop are closed on the one flat level, and
+flat timing across levels does not apply.
+
+The RTL is frozen at commit 4786bff. Later RTL changes need a reason from a
+report, a review or a failing test, and are made as an ECO on the frozen
+design.
 
 Symbols and levels
 ------------------
@@ -404,3 +410,28 @@ of ``y << 16`` are zero.
 In ``shift`` both clocks run at 10 ns from one tester source, so the two
 domains are timed together there, and every port is held to 40% of the
 period.
+
+The flow itself times a third set of constraints, ``flow``, which is the
+function mode with ``scan_en`` left free. The scan paths between neighbouring
+flip-flops then get hold repair against the built tree, which the function
+mode, with ``scan_en`` held at 0, would not give them. Setup from ``scan_en``
+is not timed there, because the enable only switches in ``shift``, where the
+shift mode times it at 100 MHz. Sign-off times only ``func`` and ``shift``.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree, built by the flow's tree builder with BUFx12 (LVT)
+buffers and wires estimated as M5. The 54 clock gates are resized from the
+wrapper's ICGx1 (RVT) to ICGx4 (LVT) before the tree is built, because the
+small gate's slow edge added about 100 ps to every gated branch. The builder
+balances the gated branches against the ungated flip-flops with delay
+buffers.
+
+The nine memories are held out of the tree builder, which would otherwise
+clock them from its tree of clock gates, ahead of the flip-flops. After the
+tree is built each memory gets its own BUFx12 beside its clock pins, driven
+from the register tree, and a register file's read and write clocks stay on
+one net. Timing is then repaired at SS and FF against the constraints read
+with the tree built, so that port budgets count from the real mean arrival.
+

@@ -9,8 +9,8 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 
-from turmeric_model import (ACC_BASE, CONTROL, ECHO_DELAY1, ECHO_DELAY2, LANES, MU, SUBDECODERS, WORDS_PER_BLOCK,
-                            Turmeric, level, sat8, unpack_decisions)
+from turmeric_model import (ACC_BASE, CONTROL, ECHO_DELAY1, ECHO_DELAY2, ECHO_WEIGHT1, LANES, MU, SUBDECODERS,
+                            WORDS_PER_BLOCK, Turmeric, level, sat8, slice_sample, unpack_decisions)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -179,6 +179,21 @@ def delay_change():
     return [(ECHO_DELAY1, 300), (ECHO_DELAY2, 1200), (MU, 4)], stream.entries
 
 
+# The delay moves during traffic to one with the same word offset and a new lane
+# offset. The word that first uses it is free, so each word of a window gets an
+# expected output of its own, and the bench writes the delay at the window's start.
+TRAFFIC_START = 300
+TRAFFIC_WINDOW = 24
+TRAFFIC_CHANGE = [(ECHO_DELAY1, 303)]
+
+
+def delay_traffic():
+    channel = Channel(seed=18, delays=(303, 1200), echoes=(20.0, 0.0), noise=4.0)
+    stream = Stream(channel)
+    stream.frames(2)
+    return [(CONTROL, 0), (ECHO_DELAY1, 300), (ECHO_WEIGHT1, 320)], stream.entries
+
+
 # every transition but a self-loop is far from every sample, so each path keeps
 # its state and a block decides the symbol of its end state. The last two steps
 # of a block move the best state from 0 to 2, and the last word of frames 0 and 3
@@ -211,6 +226,107 @@ def end_state():
     return settings, entries
 
 
+# Each sample is picked so that the best candidates of some state tie, which a
+# reference that is off by one bit breaks. Two frames use a random table and two
+# its complement, so every bit of every entry is 1 in one of them. The canceller
+# is off (weights 0, no adaptation), so the decoders see the input samples.
+TIE_THRESHOLDS = (-64, 0, 64)
+TIE_FRAMES_PER_TABLE = 2
+
+
+class TieBlock:
+
+    def __init__(self, table, head):
+        self.table = table
+        self.metrics = [0, 0, 0, 0]
+        self.codes = []
+        self.ties = 0
+        for sample in head:
+            self.advance(sample)
+
+    def candidates(self, sample, b):
+        base = 16 * (self.codes[-2] if len(self.codes) >= 2 else 0)
+        return [self.metrics[a] + abs(sample - self.table[base + 4 * a + b]) for a in range(4)]
+
+    def advance(self, sample):
+        updated = []
+        for b in range(4):
+            updated.append(min(self.candidates(sample, b)))
+        low = min(updated)
+        self.metrics = [metric - low for metric in updated]
+        self.codes.append(slice_sample(sample, TIE_THRESHOLDS))
+
+    def tied_states(self, sample):
+        count = 0
+        for b in range(4):
+            candidates = self.candidates(sample, b)
+            count += candidates.count(min(candidates)) > 1
+        return count
+
+    def pick(self, generator):
+        base = 16 * (self.codes[-2] if len(self.codes) >= 2 else 0)
+        trials = {generator.randint(-128, 127) for _ in range(8)}
+        for b in range(4):
+            for a1 in range(4):
+                for a2 in range(a1 + 1, 4):
+                    r1 = self.table[base + 4 * a1 + b]
+                    r2 = self.table[base + 4 * a2 + b]
+                    twice = self.metrics[a2] - self.metrics[a1] + r1 + r2
+                    if twice % 2 == 0 and -128 <= twice // 2 <= 127:
+                        trials.add(twice // 2)
+        scored = sorted(trials, key=lambda sample: (self.tied_states(sample), generator.random()), reverse=True)
+        sample = scored[0]
+        self.ties += self.tied_states(sample) > 0
+        self.advance(sample)
+        return sample
+
+
+def reference_ties():
+    generator = random.Random(19)
+    first_table = [generator.randint(-128, 127) for _ in range(64)]
+    tables = [first_table, [-1 - entry for entry in first_table]]
+    words = []
+    changes = []
+    carry = [0] * LANES
+    next_first = [generator.randint(-128, 127) for _ in range(LANES)]
+    frame_count = TIE_FRAMES_PER_TABLE * len(tables)
+    tie_steps = 0
+    crafted_steps = 0
+    for frame in range(frame_count):
+        table = tables[frame // TIE_FRAMES_PER_TABLE]
+        frame_words = [next_first]
+        flushed = frame % TIE_FRAMES_PER_TABLE == TIE_FRAMES_PER_TABLE - 1
+        for block in range(SUBDECODERS):
+            head = carry + frame_words[0] if block == 0 else frame_words[-2] + frame_words[-1]
+            tie_block = TieBlock(table, head)
+            new_words = WORDS_PER_BLOCK - 1 if flushed and block == SUBDECODERS - 1 else WORDS_PER_BLOCK
+            for _ in range(new_words):
+                frame_words.append([tie_block.pick(generator) for _ in range(LANES)])
+            tie_steps += tie_block.ties
+            crafted_steps += LANES * new_words
+        # a frame followed by a gap is flushed and is its own tail
+        if flushed:
+            next_first = [generator.randint(-128, 127) for _ in range(LANES)]
+        else:
+            next_first = frame_words.pop()
+        carry = frame_words[-1]
+        first = len(words)
+        words.extend(frame_words)
+        if flushed and frame + 1 < frame_count:
+            changes.append((first + len(frame_words), tables[(frame + 1) // TIE_FRAMES_PER_TABLE]))
+    if tie_steps < 0.9 * crafted_steps:
+        sys.exit(f"reference_ties: only {tie_steps} of {crafted_steps} steps tie")
+
+    entries = []
+    for index, samples in enumerate(words):
+        entries.append(dict(sof=index % FRAME == 0, gap=False, codes=None, samples=samples))
+    for index, table in changes:
+        entries[index]["gap"] = True
+        entries[index]["changes"] = [(ACC_BASE + 4 * p, table[p] << 16) for p in range(64)]
+    settings = [(CONTROL, 0)] + [(ACC_BASE + 4 * p, first_table[p] << 16) for p in range(64)]
+    return settings, entries
+
+
 def adapted_frame(model):
     pattern = 21 * ADAPTED_CODE
     patterns = model.history.patterns[-FRAME:]
@@ -238,12 +354,17 @@ CASE_BUILDERS = {
     "short": (short, None),
     "delay_change": (delay_change, None),
     "end_state": (end_state, single_symbol_blocks),
+    "reference_ties": (reference_ties, None),
+}
+
+TRAFFIC_BUILDERS = {
+    "delay_traffic": delay_traffic,
 }
 
 
 # model run and files
 
-def run(settings, entries):
+def run(settings, entries, traffic_word=None, masked=True):
     model = Turmeric()
     for address, data in settings:
         model.write(address, data)
@@ -252,9 +373,22 @@ def run(settings, entries):
             model.end_stream()
             for address, data in entry["changes"]:
                 model.write(address, data)
+        if index == traffic_word:
+            for address, data in TRAFFIC_CHANGE:
+                model.write(address, data)
+            if not masked:
+                model.delays_used = list(model.delays)
         model.accept(entry["samples"], entry["sof"], entry["gap"], tag=index)
     model.end_stream()
     return model
+
+
+def output_lines(model):
+    lines = []
+    for frame in model.frames:
+        for index, word in enumerate(frame.words):
+            lines.append(f"{int(index == 0):x}{word:08x}")
+    return lines
 
 
 def hex_word(address, data):
@@ -285,10 +419,7 @@ def write_case(folder, settings, entries, model):
     lines.append("8" + "0" * 32)
     (folder / "input.hex").write_text("\n".join(lines) + "\n")
 
-    lines = []
-    for frame in model.frames:
-        for index, word in enumerate(frame.words):
-            lines.append(f"{int(index == 0):x}{word:08x}")
+    lines = output_lines(model)
     lines.append("8" + "0" * 8)
     (folder / "output.hex").write_text("\n".join(lines) + "\n")
 
@@ -298,6 +429,30 @@ def write_case(folder, settings, entries, model):
     lines = [hex_word(address, data) for address, data in model.final_registers()]
     lines.append(hex_word(END, 0))
     (folder / "final.hex").write_text("\n".join(lines) + "\n")
+
+
+# one expected output per first word of the new delay, all of one length and with
+# the same final registers. A first word whose lanes kept their echo term would
+# have to give an output that no candidate has.
+def write_traffic_case(folder, settings, entries):
+    models = [run(settings, entries, TRAFFIC_START + offset) for offset in range(TRAFFIC_WINDOW)]
+    candidates = [output_lines(model) for model in models]
+    if any(model.final_registers() != models[0].final_registers() for model in models):
+        sys.exit(f"{folder.name}: the final registers depend on the first word of the new delay")
+    if len(set(len(lines) for lines in candidates)) != 1:
+        sys.exit(f"{folder.name}: the candidates differ in length")
+    for offset in range(TRAFFIC_WINDOW):
+        unmasked = output_lines(run(settings, entries, TRAFFIC_START + offset, masked=False))
+        if unmasked in candidates:
+            sys.exit(f"{folder.name}: word {TRAFFIC_START + offset} decides the same with and without its echo term")
+    write_case(folder, settings, entries, models[0])
+
+    lines = [f"{TRAFFIC_START:03x}{TRAFFIC_WINDOW:08x}"]
+    lines += [hex_word(address, data) for address, data in TRAFFIC_CHANGE]
+    lines.append(hex_word(END, 0))
+    (folder / "traffic.hex").write_text("\n".join(lines) + "\n")
+    (folder / "candidates.hex").write_text("\n".join(line for lines in candidates for line in lines) + "\n")
+    return models[0]
 
 
 def error_rates(entries, model):
@@ -345,6 +500,10 @@ def main():
         else:
             rates = f"{'-':>13} {'-':>11}"
         print(f"{name:<12} {len(entries):>6} {len(model.frames):>6} {symbols:>8} {rates} {weights:>9}")
+    for name, builder in TRAFFIC_BUILDERS.items():
+        settings, entries = builder()
+        model = write_traffic_case(arguments.out / name, settings, entries)
+        print(f"{name:<12} {len(entries):>6} {len(model.frames):>6} {TRAFFIC_WINDOW:>8} candidates")
     print(f"generated in {time.time() - start:.1f} s")
 
 

@@ -7,6 +7,7 @@ module turmeric_tb;
   localparam int WORD_LIMIT = 8192;
   localparam int FRAME_LIMIT = 128;
   localparam int LINE_LIMIT = 256;
+  localparam int CANDIDATE_LIMIT = 16384;
   localparam int STALL_LIMIT = 8000;
   localparam int DELIVERY_LIMIT = 20000;
   localparam int BUS_LIMIT = 1000;
@@ -130,6 +131,9 @@ module turmeric_tb;
   logic [43:0] final_lines [0:LINE_LIMIT-1];
   int case_frames = 0;
   int case_words = 0;
+  logic [43:0] traffic_lines [0:LINE_LIMIT-1];
+  logic [35:0] candidate_words [0:CANDIDATE_LIMIT-1];
+  logic [31:0] received_words [0:WORD_LIMIT-1];
 
   // core side state
   int core_cycle = 0;
@@ -510,6 +514,7 @@ module turmeric_tb;
             expected_frame++;
             expected_word = 0;
           end
+          received_words[output_index] = out_data;
           if (out_sof != expected[32] || (monitor_mode == MONITOR_COMPARE && out_data != expected[31:0])) begin
             fail($sformatf("%s frame %0d word %0d (output word %0d): expected sof %0d data %08x, got sof %0d data %08x",
                            case_name, expected_frame, expected_word, output_index,
@@ -880,6 +885,56 @@ module turmeric_tb;
     end
   endtask
 
+  // a register change during traffic at a word that the case leaves free, so the
+  // decisions must equal one of the case's candidates, one for each first word
+  task automatic play_traffic_case(input string name, input int pace_mode);
+    string folder;
+    int trigger;
+    int candidates;
+    int matched;
+    bit same;
+
+    load_case(name);
+    folder = {"tests/cases/", name, "/"};
+    $readmemh({folder, "traffic.hex"}, traffic_lines);
+    $readmemh({folder, "candidates.hex"}, candidate_words);
+    trigger = int'(traffic_lines[0][43:32]);
+    candidates = int'(traffic_lines[0][31:0]);
+    if (candidates < 1 || candidates * case_words > CANDIDATE_LIMIT) begin
+      fail($sformatf("%s: %0d candidates of %0d words do not fit", name, candidates, case_words));
+    end
+    apply_settings();
+    start_stream(pace_mode, MONITOR_COUNT);
+    fork
+      finish_stream();
+      begin
+        while (word_index < trigger) begin
+          core_control_point();
+        end
+        for (int i = 1; i < LINE_LIMIT && traffic_lines[i][43:32] != ADDRESS_END; i++) begin
+          register_write(traffic_lines[i][43:32], traffic_lines[i][31:0]);
+        end
+      end
+    join
+
+    matched = -1;
+    for (int candidate = 0; candidate < candidates && matched < 0; candidate++) begin
+      same = output_index == case_words;
+      for (int i = 0; i < case_words && same; i++) begin
+        same = received_words[i] == candidate_words[candidate * case_words + i][31:0];
+      end
+      if (same) begin
+        matched = candidate;
+      end
+    end
+    if (matched < 0) begin
+      fail($sformatf("%s: decisions match none of the %0d candidates from word %0d on", name, candidates, trigger));
+    end else begin
+      $display("%s: the change took effect from word %0d", name, trigger + matched);
+    end
+    check_final_values();
+  endtask
+
   // bus length of a read in core cycles, to place resets inside it
   task automatic measure_read(output int core_cycles, output int fabric_cycles);
     logic [31:0] value;
@@ -999,6 +1054,11 @@ module turmeric_tb;
     core_reset_pulse();
     wait_bus_settled();
     play_case("delay_change", PACE_FULL, 1'b1);
+
+    // delay changed during traffic, with the canceller busy between words
+    core_reset_pulse();
+    wait_bus_settled();
+    play_traffic_case("delay_traffic", PACE_ALTERNATE);
   endtask
 
   task automatic run_adapt();
@@ -1008,6 +1068,11 @@ module turmeric_tb;
     wait_bus_settled();
     check_reset_values(1'b0, 37);
     play_case("adapt_mu12", PACE_FULL, 1'b1);
+
+    // written tables, with samples on ties that one wrong reference bit breaks
+    core_reset_pulse();
+    wait_bus_settled();
+    play_case("reference_ties", PACE_FULL, 1'b1);
   endtask
 
   task automatic check_table_read(input int p, input logic [31:0] value, input int sof_before, input int sof_after);
