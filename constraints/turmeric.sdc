@@ -4,14 +4,19 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow repair}} {
   error "turmeric.sdc: unknown mode $mode"
 }
 
 # the flow times function with scan_en left free, so that the chains' shift
 # paths and the clock gates' test enables get hold repair as well
-set scan_en_free [expr {$mode eq "flow"}]
-if {$mode eq "flow"} {
+set scan_en_free [expr {$mode in {flow repair}}]
+
+# the routed repair also leaves test_mode free and times hold on the reset
+# pins and between the clocks, as the shift mode does, while its setup stays
+# the function mode's
+set shift_hold [expr {$mode eq "repair"}]
+if {$mode in {flow repair}} {
   set mode func
 }
 
@@ -50,7 +55,9 @@ if {$mode eq "func"} {
   }
 
   # function uses the reset synchronizers
-  set_case_analysis 0 [get_ports test_mode]
+  if {!$shift_hold} {
+    set_case_analysis 0 [get_ports test_mode]
+  }
 } else {
   # shift mode holds the scan enable high
   set_case_analysis 1 [get_ports scan_en]
@@ -143,7 +150,9 @@ if {$mode eq "func"} {
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 
   # the synchronizer settles the reset pin, so no hold check applies
-  set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+  if {!$shift_hold} {
+    set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+  }
 }
 
 # clock crossings
@@ -153,12 +162,16 @@ if {$mode eq "func"} {
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
   # a synchronized crossing has no hold relation between the clocks
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+  if {!$shift_hold} {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+  }
 
   # fabric to core paths end at the request synchronizer or at the bus data
   # that the handshake holds, so they are bounded the same way
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
   # a synchronized crossing has no hold relation between the clocks
-  set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+  if {!$shift_hold} {
+    set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+  }
 }

@@ -1,5 +1,5 @@
 HANDOFF_DIR ?= build/handoff
-HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_ODB ?= $(FINAL_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(basename $(HANDOFF_ODB)).gds
 HANDOFF_FILES = turmeric.gds turmeric.v turmeric.lef turmeric_ss.lib turmeric_ff.lib \
 	turmeric_ss.spef turmeric_ff.spef turmeric.sdc turmeric_shift.sdc

@@ -1,7 +1,7 @@
 .PHONY: scan-shift
 
 # SCAN_NETLIST=path shifts another netlist of the block
-SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 scan-shift:
 	SCAN_NETLIST=$(SCAN_NETLIST) bash scripts/scan_shift.sh

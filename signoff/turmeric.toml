@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/turmeric/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/turmeric/base/6_final.odb"
-gds = "build/flow/results/asap7/turmeric/base/6_final.gds"
+odb = "build/flow/results/asap7/turmeric/$variant/6_final.odb"
+gds = "build/flow/results/asap7/turmeric/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -39,6 +39,8 @@ workload = "test=$load"
 # the bench run that gives the activity; the power ratios also run idle and half
 [vars]
 load = "workload"
+# eco is the routed repair of the base run, and the released layout
+variant = "eco"
 
 [[allow]]
 what = "latch"
