@@ -128,6 +128,12 @@ if {$scan_en_free} {
   # times it; the flow leaves it free only for hold repair on the shift paths
   set_false_path -setup -from [get_ports scan_en]
 }
+if {$shift_hold} {
+  # with test_mode free the reset pins reach every register through the
+  # synchronizer bypass; that path is used only in shift, whose mode times
+  # its setup at 100 MHz, so the repair times only its hold
+  set_false_path -setup -from [get_ports {test_mode core_rst_n fabric_rst_n}]
+}
 set_output_delay {*}$core_outside -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
