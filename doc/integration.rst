@@ -20,8 +20,10 @@ clock           period     notes
 Port budgets count from the mean clock arrival at the block's port
 registers, so the chip-level tree must deliver ``core_clk`` and
 ``fabric_clk`` at the block's clock pins as ideal clocks of the stated
-uncertainty. The block balances its own port registers to within 30 ps of
-its mean arrival at every corner.
+uncertainty. The block is to hold its port registers within 30 ps of its
+mean arrival at every corner. In the first routed layout two registers of
+the core reset synchronizer lie 103 ps late at SS, and the block is not yet
+signed off (its pending list gives every open item).
 
 The two domains meet only inside the block, in the AHB handshake. The paths
 between them are bounded to 1.0 ns with no hold check. The chip level needs

@@ -337,8 +337,11 @@ Floorplan
 The core is a 2:1 rectangle with the long edges north and south. At the
 first synthesis the cells take 12,671 um2, 13,634 um2 once every flip-flop is
 a scan flip-flop, and the macros 6,882 um2. At 54% utilization this gives a
-core of 275.40 x 137.70 um inside a die of 279.72 x 142.02 um. The 84 um
-RAMs fit the height with 53 um of rows above them.
+core of 275.40 x 137.70 um (37,923 um2) inside a die of 279.72 x 142.02 um
+(39,726 um2). The 84 um RAMs fit the height with 53 um of rows above them.
+The outline is fixed with the RTL. The first routed layout holds 15,205 um2
+of standard cells, 58.6% of the core with the macros, after scan, the clock
+trees and the timing repairs.
 
 The data flow runs west to east:
 

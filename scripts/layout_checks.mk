@@ -5,7 +5,8 @@ CHECK_FLOORPLAN ?= $(CHECK_RESULTS)/2_1_floorplan.odb
 CHECK_OUT ?= build/checks
 CHECK_OPENROAD = CHECK_DATABASE=$(CHECK_DATABASE) openroad -no_init -no_splash -exit
 POWER_RUNS = workload idle half
-OWN_CHECKS = check-gating check-slvt check-utilization check-chains check-power
+SIGNOFF_REPORT ?= build/signoff/turmeric/report.json
+OWN_CHECKS = check-gating check-slvt check-utilization check-chains check-power check-port-skew
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -27,6 +28,9 @@ check-slvt:
 
 check-utilization:
 	CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) $(CHECK_OPENROAD) scripts/check_utilization.tcl
+
+check-port-skew:
+	$(PYTHON) scripts/check_port_skew.py $(SIGNOFF_REPORT)
 
 check-chains:
 	$(CHECK_OPENROAD) scripts/check_chains.tcl
