@@ -1,6 +1,6 @@
 PYTHON ?= python3
 CHECK_RESULTS ?= build/flow/results/asap7/turmeric/base
-CHECK_DATABASE ?= build/flow/results/asap7/turmeric/eco/6_final.odb
+CHECK_DATABASE ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_FLOORPLAN ?= $(CHECK_RESULTS)/2_1_floorplan.odb
 CHECK_OUT ?= build/checks
 CHECK_OPENROAD = CHECK_DATABASE=$(CHECK_DATABASE) openroad -no_init -no_splash -exit

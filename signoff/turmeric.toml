@@ -39,8 +39,8 @@ workload = "test=$load"
 # the bench run that gives the activity; the power ratios also run idle and half
 [vars]
 load = "workload"
-# eco is the routed repair of the base run, and the released layout
-variant = "eco"
+# base is the released layout; eco, the routed repair, has not yet routed clean
+variant = "base"
 
 [[allow]]
 what = "latch"
