@@ -35,6 +35,9 @@ reason = "scan flops are swapped in and stitched after synthesis, and the RTL ti
 
 [power]
 workload = "test=$load"
+# output frames 2 to 12 under load, and the settled part of the idle run
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 
 # the bench run that gives the activity; the power ratios also run idle and half
 [vars]

@@ -978,17 +978,25 @@ module turmeric_tb;
     end
   endtask
 
+  // the power window of each load is its steady part, after start-up
   task automatic run_idle();
     power_on_reset();
     wait_core_cycles(16);
     require_in_ready = 1'b1;
+    $display("FIGURE steady_start_ns %0d", $rtoi($realtime));
     wait_core_cycles(3000);
+    $display("FIGURE steady_end_ns %0d", $rtoi($realtime));
     require_in_ready = 1'b0;
   endtask
 
   task automatic run_half();
     power_on_reset();
     play_case("sustained", PACE_ALTERNATE, 1'b0);
+    if (sof_seen < 13) begin
+      fail($sformatf("only %0d frames delivered, 13 needed for the measurement", sof_seen));
+    end
+    $display("FIGURE steady_start_ns %0d", $rtoi(sof_time[2]));
+    $display("FIGURE steady_end_ns %0d", $rtoi(sof_time[12]));
   endtask
 
   task automatic run_backpressure();
