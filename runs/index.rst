@@ -2,10 +2,12 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. Timing is at SS in
-the function mode, with ideal clocks and placement parasitics. No run has
-reached the clock tree, so hold, routing overflow and DRC have not been
-measured yet. Area is the standard-cell area without macros. Timing figures
-rest on the abstract SRAM views and are estimates.
+the function mode unless the row says otherwise: with ideal clocks and
+placement parasitics up to placement, with the built tree after it, global
+route estimates at global route, and sign-off's extracted parasitics for
+routed rows. Hold is the worst of every mode and corner that the stage
+timed. Area is the standard-cell area without macros. Timing figures rest on
+the abstract SRAM views and are estimates.
 
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 run   state                      stage        WNS (ps)  TNS (ps)  hold   overflow  DRC   area (um2) record
@@ -18,7 +20,21 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
 5     placement tuning           placement    -1.75     -1.75     -      -         -     -          -
 6     a8b94b7, CI, 5 threads     global pl.   failed    -         -      -         -     -          place_transmit_banks
 7     580b49f, CI, 4 threads     placement    -2.94     -2.94     -      -         -     -          place_transmit_banks
+8     memory buffers on leaf     clock tree   -35.6     -381.0    -59.6  -         -     -          cts_memory_clocks
+      parents, working checkout
+9     run 8, 4 threads           global route -3.6      -5.5      met    0         -     -          cts_memory_clocks
+10    57ce53f, make signoff,     routed       -71.3     -2323     -234.7 0         3,533 15,205     signoff_first
+      clean clone, 8 threads
+11    run 10, ECO, repair        ECO route    failed    -         -      -         -     -          eco_first
+      constraints
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
+
+Run 10 is the first ``make signoff`` from a clean clone, and its layout is
+the released one. Its TNS counts the 124 internal endpoints; the 52
+``tx_out`` ports miss by another 1,008 ps in all. Its overflow is the global
+router's, and its DRC count is the kit deck's markers in the two rules that
+stock blocks pass. Run 11's repair met setup and hold against extracted
+parasitics before rerouting, and its detailed routing did not converge.
 
 Run 7 is the CI script on a fresh clone of commit 580b49f with an empty
 HOME. It took 32 minutes, and the same figures came out of an earlier run of

@@ -49,9 +49,9 @@ and IR drop rest on the abstract SRAM views (typical timing only, derated by
 | DRC, LVS | kit deck, no class beyond a stock block's; LVS clean | 3,533 markers in 2 rules that stock blocks pass (V8.S.1-2, M7.W.2); LVS pass | `signoff` drc, lvs |
 | SLVT share | at most 25% of cells | 11.82% of logic cells | `make check-slvt` |
 | flops behind clock gates | at least 92% outside the pass-through | 99.91% | `make check-gating` |
-| idle power | at most 16% of full load | POWER_IDLE | `make check-power` |
-| half-load power | at most 65% of full load | POWER_HALF | `make check-power` |
-| scan | 16 chains within 10%, shifted in simulation | 16 chains of 825 or 826 (1.001); SCAN_RESULT | `make check-chains`, `make scan-shift` |
+| idle power | at most 16% of full load | 9.72% (6.15 of 63.28 mW of standard cells, steady windows) | `make check-power` |
+| half-load power | at most 65% of full load | **72.79%** (46.06 of 63.28 mW), a miss | `make check-power` |
+| scan | 16 chains within 10%, shifted in simulation | 16 chains of 825 or 826 (1.001); all 16 shift a 1,716-bit pattern in the routed netlist | `make check-chains`, `make scan-shift` |
 | four-state reset | no unknown control output after reset | pass | `make reset-x` |
 
 ## Tools
