@@ -13,13 +13,13 @@ frames flow, which lowers the full-load average, so each run now prints its
 steady window and the power check reads only that window (output frames 2 to
 12 under load, the settled 3,000 cycles of the idle run):
 
-=========== =========== ================= ============== ==========
-load        window (ns) standard cells mW macros mW (est) share
-=========== =========== ================= ============== ==========
-full        2,560       63.28             85.97          100%
-half        4,480       46.06             86.00          72.79%
-idle        3,000       6.15              85.82          9.72%
-=========== =========== ================= ============== ==========
+===== ============ ================== ================= =======
+load  window (ns)  standard cells mW  macros mW (est.)  share
+===== ============ ================== ================= =======
+full  2,560        63.28              85.97             100%
+half  4,480        46.06              86.00             72.79%
+idle  3,000        6.15               85.82             9.72%
+===== ============ ================== ================= =======
 
 .. code-block:: text
 
