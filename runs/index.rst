@@ -36,6 +36,10 @@ router's, and its DRC count is the kit deck's markers in the two rules that
 stock blocks pass. Run 11's repair met setup and hold against extracted
 parasitics before rerouting, and its detailed routing did not converge.
 
+The CI script on a fresh clone of commit 2545236 with an empty HOME passed
+in 24.5 minutes (function checks, reset and vector checks, placement at four
+threads with its placed checks and the early sign-off).
+
 Run 7 is the CI script on a fresh clone of commit 580b49f with an empty
 HOME. It took 32 minutes, and the same figures came out of an earlier run of
 that commit in another folder. Its function checks (lock, design, bench,
