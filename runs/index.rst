@@ -33,7 +33,10 @@ Run 10 is the first ``make signoff`` from a clean clone, and its layout is
 the released one. Its TNS counts the 124 internal endpoints; the 52
 ``tx_out`` ports miss by another 1,008 ps in all. Its overflow is the global
 router's, and its DRC count is the kit deck's markers in the two rules that
-stock blocks pass. Run 11's repair met setup and hold against extracted
+stock blocks pass. A second ``signoff run --record`` of the final commit on
+the same layout wrote ``runs/signoff.csv`` and listed every miss as open on
+the pending list, with power over the steady window (149.3 mW, of which the
+macros' estimates are 86.0 mW). Run 11's repair met setup and hold against extracted
 parasitics before rerouting, and its detailed routing did not converge.
 
 The CI script on a fresh clone of commit 2545236 with an empty HOME passed

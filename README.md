@@ -20,8 +20,10 @@ column in the east third, pins at the edges.
 The design is **not signed off**. It has been taken from a clean checkout
 through synthesis, scan, placement, clock trees, routing and GDS, and the
 full `signoff` run has been made on the routed layout in both modes at every
-corner: 23 checks pass, and slack, clocks, electrical, ir, drc and record
-fail. Every miss stands in `signoff/pending` with its figure and cause. A
+corner: 23 checks pass, and slack, clocks, electrical, ir and drc fail. Every
+miss stands in `signoff/pending` with its figure and cause, and a second run
+on the same layout with `--record` wrote `runs/signoff.csv` and found every
+other miss on that list (SIGNOFF OPEN but for the first record). A
 routed timing repair (`make eco`) met setup against the extracted parasitics
 but its detailed routing did not converge, so the released layout is the
 base one (runs/, eco_first). The RTL is frozen at commit 4786bff.
