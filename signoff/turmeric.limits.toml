@@ -68,9 +68,13 @@ load_ff = 5.0
 
 [[goal]]
 figure = "bench_decisions_per_cycle"
-min = 10.625
+min = 14.0
 
 [[goal]]
 figure = "decisions_per_subdecoder"
 value = "bench_decisions_per_cycle / bench_subdecoders"
 min = 0.875
+
+[[goal]]
+figure = "die_area_um2"
+max = 39726.0
