@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/turmeric/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/turmeric/$variant/6_final.odb"
-gds = "build/flow/results/asap7/turmeric/$variant/6_final.gds"
+synth = "$results/base/1_2_yosys.v"
+odb = "$results/$variant/$stage.odb"
+gds = "$results/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -44,6 +44,10 @@ to_ns = "steady_end_ns"
 load = "workload"
 # base is the released layout; eco, the routed repair, has not yet routed clean
 variant = "base"
+# the final database; an earlier one serves power estimates before routing
+stage = "6_final"
+# the flow's results folder; a trial run elsewhere gives its own
+results = "build/flow/results/asap7/turmeric"
 
 [[allow]]
 what = "latch"

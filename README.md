@@ -61,10 +61,9 @@ and IR drop rest on the abstract SRAM views (typical timing only, derated by
 The project needs the machine's installed tools and nothing else:
 
 - `signoff`, the project's sign-off command (`signoff help`). Only its
-  SIGNOFF PASS counts as signed off. Its port-skew bar is 50 ps and has no
-  setting for the specification's 30 ps, so `make check-port-skew` holds its
-  figure to 30 ps and the item stays open in `signoff/pending` as a `tool:`
-  row.
+  SIGNOFF PASS counts as signed off. Its clocks check holds port registers
+  to 50 ps of the mean arrival, and the specification's tighter 30 ps is
+  measured by `make check-port-skew`, one of the project's own checks.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and
   Yosys with `read_slang`.
 - Verilator 5 for the bench, Icarus Verilog for the four-state reset check,
