@@ -95,34 +95,61 @@ module turmeric_adapt (
   wire s5_live = s5_stores | s5_done | s5_capture;
   wire pipeline_enable = rst | result_valid | result_flush | bus_busy | acc_request |
                          s1_live | s2_live | s3_live | s4_live | s5_live;
+  wire [4:0] stage_enable = {rst | s4_stores,
+                             rst | s3_update | s3_read | s3_write,
+                             rst | s2_update | s2_read | s2_write,
+                             rst | s1_update | s1_read | s1_write,
+                             rst | word_update | bus_issue};
+  wire adaptation_clk;
   wire pipeline_clk;
+  wire [4:0] stage_clk;
   wire shadow_clk;
   wire pending_clk;
   wire working_clk;
 
-  turmeric_clock_gate pipeline_gate (
+  turmeric_clock_gate adaptation_gate (
     .clk(clk),
+    .enable(pipeline_enable | table_swap),
+    .test_enable(test_enable),
+    .gated_clk(adaptation_clk)
+  );
+
+  turmeric_clock_gate pipeline_gate (
+    .clk(adaptation_clk),
     .enable(pipeline_enable),
     .test_enable(test_enable),
     .gated_clk(pipeline_clk)
   );
 
+  // the data of each stage loads only when the stage before holds an access
+  genvar stage;
+  generate
+    for (stage = 0; stage < 5; stage = stage + 1) begin : stage_gate
+      turmeric_clock_gate gate (
+        .clk(adaptation_clk),
+        .enable(stage_enable[stage]),
+        .test_enable(test_enable),
+        .gated_clk(stage_clk[stage])
+      );
+    end
+  endgenerate
+
   turmeric_clock_gate shadow_gate (
-    .clk(clk),
+    .clk(adaptation_clk),
     .enable(rst | s4_stores),
     .test_enable(test_enable),
     .gated_clk(shadow_clk)
   );
 
   turmeric_clock_gate pending_gate (
-    .clk(clk),
+    .clk(adaptation_clk),
     .enable(rst | s5_capture),
     .test_enable(test_enable),
     .gated_clk(pending_clk)
   );
 
   turmeric_clock_gate working_gate (
-    .clk(clk),
+    .clk(adaptation_clk),
     .enable(rst | table_swap),
     .test_enable(test_enable),
     .gated_clk(working_clk)
@@ -242,21 +269,33 @@ module turmeric_adapt (
     end
   end
 
-  always @(posedge pipeline_clk) begin
+  always @(posedge stage_clk[0]) begin
     s1_pattern <= word_update ? word_pattern : acc_index;
     s1_target <= word_update ? {word_sample, 16'd0} : acc_write_data;
+  end
+
+  always @(posedge stage_clk[1]) begin
     s2_pattern <= s1_pattern;
     s2_target <= s1_target;
     s2_written <= written[s1_pattern];
+  end
+
+  always @(posedge stage_clk[2]) begin
     s3_pattern <= s2_pattern;
     s3_base <= base;
     s3_target_scaled <= $signed(s2_target) >>> shift_amount;
     s3_low_mask <= s2_write ? 24'd0 : ~({24{1'b1}} << shift_amount);
     s3_shift <= shift_select;
     s3_forward <= match_stage3 & ~s2_write;
+  end
+
+  always @(posedge stage_clk[3]) begin
     s4_pattern <= s3_pattern;
     s4_result <= updated;
     s4_read_data <= accumulator;
+  end
+
+  always @(posedge stage_clk[4]) begin
     s5_pattern <= s4_pattern;
     s5_result <= s4_result;
   end

@@ -108,24 +108,62 @@ module turmeric_echo #(
   assign result_decisions = s5_decisions;
 
   // clock gates
-  wire canceller_enable = rst | word_valid | word_flush | s1_valid | s1_flush | s2_valid | s2_flush |
-                          s3_valid | s3_flush | s4_valid | s4_flush | s5_valid | s5_flush;
-  wire lms_enable_clock = rst | s1_valid | s5_valid | s6_valid | (|weight_write) | (|weight_load);
+  // The valid chain runs while any word is in flight. Each stage's data
+  // registers load only when the stage before holds a word or a flush, so a
+  // gap between words leaves the datapath still.
+  wire control_enable = rst | word_valid | word_flush | s1_valid | s1_flush | s2_valid | s2_flush |
+                        s3_valid | s3_flush | s4_valid | s4_flush | s5_valid | s5_flush;
+  wire [4:0] stage_enable = {rst | s4_valid | s4_flush,
+                             rst | s3_valid | s3_flush,
+                             rst | s2_valid | s2_flush,
+                             rst | s1_valid | s1_flush,
+                             rst | word_valid | word_flush};
+  wire weight_enable = rst | s1_valid | (|weight_write) | (|weight_load);
+  wire vote_enable = rst | s5_valid | s6_valid;
   wire canceller_clk;
-  wire lms_clk;
+  wire control_clk;
+  wire [4:0] stage_clk;
+  wire weight_clk;
+  wire vote_clk;
 
   turmeric_clock_gate canceller_gate (
     .clk(clk),
-    .enable(canceller_enable),
+    .enable(control_enable | weight_enable | vote_enable),
     .test_enable(test_enable),
     .gated_clk(canceller_clk)
   );
 
-  turmeric_clock_gate lms_gate (
-    .clk(clk),
-    .enable(lms_enable_clock),
+  turmeric_clock_gate control_gate (
+    .clk(canceller_clk),
+    .enable(control_enable),
     .test_enable(test_enable),
-    .gated_clk(lms_clk)
+    .gated_clk(control_clk)
+  );
+
+  genvar stage;
+  generate
+    for (stage = 0; stage < 5; stage = stage + 1) begin : stage_gate
+      turmeric_clock_gate gate (
+        .clk(canceller_clk),
+        .enable(stage_enable[stage]),
+        .test_enable(test_enable),
+        .gated_clk(stage_clk[stage])
+      );
+    end
+  endgenerate
+
+  turmeric_clock_gate weight_gate (
+    .clk(canceller_clk),
+    .enable(weight_enable),
+    .test_enable(test_enable),
+    .gated_clk(weight_clk)
+  );
+
+  turmeric_clock_gate vote_gate (
+    .clk(canceller_clk),
+    .enable(vote_enable),
+    .test_enable(test_enable),
+    .gated_clk(vote_clk)
   );
 
   // delay line addressing
@@ -322,8 +360,8 @@ module turmeric_echo #(
     end
   end
 
-  // canceller pipeline
-  always @(posedge canceller_clk) begin
+  // valid chain
+  always @(posedge control_clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
       s1_flush <= 1'b0;
@@ -335,10 +373,6 @@ module turmeric_echo #(
       s4_flush <= 1'b0;
       s5_valid <= 1'b0;
       s5_flush <= 1'b0;
-      word_index <= 7'd0;
-      word_index_wrapped <= 1'b0;
-      decided_index <= 7'd0;
-      last_delay <= 22'd0;
     end else begin
       s1_valid <= word_valid;
       s1_flush <= word_flush;
@@ -350,20 +384,25 @@ module turmeric_echo #(
       s4_flush <= s3_flush;
       s5_valid <= s4_valid;
       s5_flush <= s4_flush;
-      if (word_valid) begin
-        word_index <= word_index + 7'd1;
-        last_delay <= delay;
-        if (word_index == 7'd127) begin
-          word_index_wrapped <= 1'b1;
-        end
-      end
-      if (s4_valid) begin
-        decided_index <= decided_index + 7'd1;
+    end
+  end
+
+  // stage 1 registers
+  always @(posedge stage_clk[0]) begin
+    if (rst) begin
+      word_index <= 7'd0;
+      word_index_wrapped <= 1'b0;
+      last_delay <= 22'd0;
+    end else if (word_valid) begin
+      word_index <= word_index + 7'd1;
+      last_delay <= delay;
+      if (word_index == 7'd127) begin
+        word_index_wrapped <= 1'b1;
       end
     end
   end
 
-  always @(posedge canceller_clk) begin
+  always @(posedge stage_clk[0]) begin
     s1_tag <= word_tag;
     s1_samples <= word_data;
     s1_lanes <= delay_lanes;
@@ -372,12 +411,21 @@ module turmeric_echo #(
     s1_slot <= {source_index[9:7], source_index[2:0]};
     s1_current_exists <= current_exists;
     s1_previous_exists <= previous_exists & ~delay_changed;
+  end
 
+  // stage 2 registers
+  always @(posedge stage_clk[1]) begin
     s2_tag <= s1_tag;
     s2_samples <= s1_samples;
     s2_codes <= aligned;
     s2_term <= term;
+    if (s1_valid) begin
+      previous_word <= current_word;
+    end
+  end
 
+  // stage 3 registers
+  always @(posedge stage_clk[2]) begin
     s3_tag <= s2_tag;
     s3_sums <= sums;
     for (tap = 0; tap < 2; tap = tap + 1) begin
@@ -386,34 +434,42 @@ module turmeric_echo #(
       end
     end
     s3_term <= s2_term;
+  end
 
+  // stage 4 registers
+  always @(posedge stage_clk[3]) begin
     s4_tag <= s3_tag;
     s4_samples <= samples;
     s4_sign <= s3_sign;
     s4_term <= s3_term;
+  end
 
+  // stage 5 registers
+  always @(posedge stage_clk[4]) begin
+    if (rst) begin
+      decided_index <= 7'd0;
+    end else if (s4_valid) begin
+      decided_index <= decided_index + 7'd1;
+    end
+  end
+
+  always @(posedge stage_clk[4]) begin
     s5_tag <= s4_tag;
     s5_samples <= s4_samples;
     s5_decisions <= decisions;
     s5_index <= decided_index;
     s5_sign <= s4_sign;
     s5_term <= s4_term;
-
-    if (s1_valid) begin
-      previous_word <= current_word;
-    end
     if (s4_valid) begin
       window[decided_index[2:0]] <= decisions;
     end
   end
 
-  // lms
-  always @(posedge lms_clk) begin
+  // weight update
+  always @(posedge weight_clk) begin
     if (rst) begin
-      s6_valid <= 1'b0;
       apply_slot <= 3'd0;
       apply_ready <= 1'b0;
-      step_slot <= 3'd0;
       weight_load <= 2'b00;
       weight <= 20'd0;
       weight_times_one <= 24'd0;
@@ -421,16 +477,12 @@ module turmeric_echo #(
       weight_times_three <= 24'd0;
       weight_times_minus_three <= 24'd0;
     end else begin
-      s6_valid <= s5_valid;
       weight_load <= weight_write;
       if (s1_valid) begin
         apply_slot <= apply_slot + 3'd1;
         if (apply_slot == 3'd7) begin
           apply_ready <= 1'b1;
         end
-      end
-      if (s6_valid) begin
-        step_slot <= step_slot + 3'd1;
       end
       weight <= weight_next;
       weight_times_one <= multiple_one;
@@ -440,15 +492,31 @@ module turmeric_echo #(
     end
   end
 
-  // the step for the next word is read ahead to keep the slot lookup out of the
-  // weight update. its slot was written seven words earlier, so every open edge
-  // after the previous word entered stage 2 loads the same value.
+  // The step for the next word is read ahead to keep the slot lookup out of
+  // the weight update. Its slot was written seven words earlier, so the load
+  // on the edge that moves the previous word into stage 2 is already final.
   wire [2:0] next_apply_slot = apply_slot + {2'd0, s1_valid};
 
-  always @(posedge lms_clk) begin
+  always @(posedge weight_clk) begin
     weight_load_data <= weight_write_data;
     queued_up <= step_up[next_apply_slot];
     queued_down <= step_down[next_apply_slot];
+  end
+
+  // majority vote registers
+  always @(posedge vote_clk) begin
+    if (rst) begin
+      s6_valid <= 1'b0;
+      step_slot <= 3'd0;
+    end else begin
+      s6_valid <= s5_valid;
+      if (s6_valid) begin
+        step_slot <= step_slot + 3'd1;
+      end
+    end
+  end
+
+  always @(posedge vote_clk) begin
     s6_agree <= agree;
     s6_disagree <= disagree;
     if (s6_valid) begin

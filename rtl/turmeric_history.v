@@ -72,6 +72,24 @@ module turmeric_history #(
     .gated_clk(gated_clk)
   );
 
+  // survivor rows and end states load on their own edges only
+  wire row_clk;
+  wire end_clk;
+
+  turmeric_clock_gate row_gate (
+    .clk(gated_clk),
+    .enable(rst | survivor_valid | row_valid),
+    .test_enable(test_enable),
+    .gated_clk(row_clk)
+  );
+
+  turmeric_clock_gate end_gate (
+    .clk(gated_clk),
+    .enable(rst | end_valid),
+    .test_enable(test_enable),
+    .gated_clk(end_clk)
+  );
+
   // history rams
   wire write0 = row_valid & ~write_parity;
   wire write1 = row_valid & write_parity;
@@ -103,7 +121,7 @@ module turmeric_history #(
   );
 
   // row writes
-  always @(posedge gated_clk) begin
+  always @(posedge row_clk) begin
     row <= survivors;
     if (rst) begin
       row_valid <= 1'b0;
@@ -125,6 +143,9 @@ module turmeric_history #(
       end_parity <= 1'b0;
     else if (step_end)
       end_parity <= step_parity;
+  end
+
+  always @(posedge end_clk) begin
     if (end_valid & ~end_parity)
       end_set0 <= end_states;
     if (end_valid & end_parity)
