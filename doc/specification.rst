@@ -22,6 +22,17 @@ The RTL is frozen at commit 4786bff. Later RTL changes need a reason from a
 report, a review or a failing test, and are made as an ECO on the frozen
 design.
 
+The RTL has changed once since the freeze, for half-load power. The first
+routed layout drew 72.79% of its full-load standard-cell power at half load
+against the limit of 65% (Power ratios of the first routed layout), and the
+canceller drew more at half load than at full load, because its stages
+loaded on every cycle while its clock gate stayed open for words that came
+every other cycle. The change holds the data registers of the canceller and
+of the table adaptation still between words, and adds the nested clock gates
+described under clock gating. It is a change of the RTL itself, not an ECO,
+so the layout is rebuilt from it. Decisions, outputs, register reads and
+every cycle at the ports are unchanged.
+
 Symbols and levels
 ------------------
 
@@ -104,7 +115,10 @@ words up to ``w - 8``. This latency is counted in words, so the result does
 not depend on gaps in the input.
 
 The canceller feeds ``y`` to the block buffer and to the table adaptation.
-Its pipeline has a valid bit in every stage and drains on idle cycles.
+Its pipeline has a valid bit in every stage and drains on idle cycles. The
+data registers of a stage load only when the stage before holds a word or a
+flush, so between words the datapath, the block buffer's write data and the
+adaptation's sample stay at the last word's values.
 
 Block buffer and blocks
 -----------------------
@@ -263,6 +277,17 @@ every gated register sees the synchronous reset. The gates' test enable is
 ``scan_en``. All registers except those of the pass-through and of the
 synchronizers sit behind a gate.
 
+In the canceller, the table adaptation and the history the gates are nested.
+Each of these units has a gate on its whole clock branch, enabled whenever
+any gate below it is, so the branch stops when the unit has nothing to do.
+In the canceller and the adaptation, the valid bits have one gate below it,
+and the data registers of each pipeline stage have their own, enabled by the
+valid bits of the stage before, so the data hold still between words. The
+canceller's weight update and majority vote have one gate each. In the
+history, the survivor row and the end states have their own gates below the
+unit's gate. The sub-decoders keep one gate each and no gate above them,
+because the tree above their 16 gates is a few buffers.
+
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run
 at 100 MHz from one tester source. All flip-flops become scan flip-flops
 (SDFH, QN only, so chains invert) on 16 chains whose lengths lie within 10%
@@ -376,11 +401,126 @@ south       ``tx_out`` (below ``tx_in``), ``scan_*`` and
             ``test_mode`` (west half)
 =========== ======================================================
 
-Signals use M2 to M7. The power grid uses the M1 and M2 cell rails, M9
-straps of each net every 8 um, M8 over the memories to reach their M4 power
-pins, and via stacks between them. The static IR drop limit is 3% per rail,
-measured from the M9 straps. The chip grid above the block adds its own drop
-and must be budgeted at the chip level.
+Signals use M2 to M7. The static IR drop limit is 3% per rail, measured
+from the M9 straps. The chip grid above the block adds its own drop and must
+be budgeted at the chip level.
+
+Power grid
+~~~~~~~~~~
+
+The grid has three parts. The M1 and M2 cell rails run along every row.
+Vertical M9 straps cover the core and are the block's supply pins. Over each
+memory a local grid of vertical M5 straps and horizontal M8 straps reaches
+the memory's M4 supply pins. Via stacks from M2 to M9 join the rails to the
+straps wherever a rail crosses an M9 strap of its net.
+
+M8 is used only over the memories. A wide M8 strap needs 1 um of space to
+any other M8 shape, so over the rows it would remove the rail stacks of the
+opposite net along its whole length and leave those rails unconnected.
+
+================= ========== ======== ============== ==========================
+layer             direction  width    pitch per net  where
+================= ========== ======== ============== ==========================
+M1, M2 rails      horizontal 0.018 um 0.54 um        every row
+M9 straps         vertical   1.6 um   8 um           whole core, VSS at
+                                                     x = 4.16 + 8k um, VDD at
+                                                     x = 8.16 + 8k um
+M8 straps         horizontal 1.6 um   10 um          each memory, offset 1 um,
+                                                     reaching into the 2 um
+                                                     halo to the M9 straps
+M5 straps         vertical   0.216 um 2.4 um         each memory, offset 0.6 um
+================= ========== ======== ============== ==========================
+
+Each via layer is given a cut pitch that meets its own spacing rule in the
+PDK's DRC deck.
+
+============ ========================= =========================================
+connection   vias                      rule met
+============ ========================= =========================================
+M1 to M2     V1 along the rails        V1 spacing, 18 nm
+M2 to M9     two cuts a layer at       V2 and V3 spacing 18 nm, V4 and V5 33 nm,
+             0.1 um on V2 to V8        V6 45 nm, V7 46 nm and V8 57 nm, which
+                                       needs 0.097 um for the 40 nm V8 cut
+M4 to M5     two bar cuts of 0.216 x   V4 spacing 33 nm, and the cut spans the
+             0.024 um at 58 nm, the    strap width
+             PDK's wide power rule
+M5 to M8     5 x 3 cuts at 0.078 um on V5 33 nm, V6 45 nm and V7 46 nm
+             V5, V6 and V7             spacing; five rows keep the M6 landing
+                                       pad under its 0.64 um maximum width
+M8 to M9     14 x 14 cuts at 0.114 um  V8 spacing, 57 nm, with every cut on the
+                                       1 nm grid, which the default 0.097 um
+                                       pitch misses
+============ ========================= =========================================
+
+Only two cuts are used in the rail stacks so that most M3, M5 and M7 tracks
+under an M9 strap stay free for signals.
+
+Current
+^^^^^^^
+
+The supply is 0.7 V at TT. The standard cells draw 63 mW at full load over
+about 15,200 um2 of cells. The rows cover the 275.4 x 137.7 um core less the
+6,882 um2 of memories, about 31,000 um2. At the placement density of 0.62 the
+densest regions draw 63 mW x 0.62 / 15,200 um2 / 0.7 V, or about 3.7 uA/um2.
+
+================== ===== ============= ============== ============
+region             power current       area           density
+================== ===== ============= ============== ============
+standard cells     63 mW 90 mA         31,000 um2     3.7 uA/um2
+                                                      (densest)
+fakeram_256x128    8 mW  11.4 mA each  16.72 x 84 um  8.1 uA/um2
+fakeregfile_128x64 3 mW  4.3 mA each   8.36 x 33.6 um 15.3 uA/um2
+fakeregfile_64x64  3 mW  4.3 mA each   8.36 x 28 um   18.3 uA/um2
+================== ===== ============= ============== ============
+
+The memory figures are the estimates used for IR analysis, so every drop that
+depends on them is an estimate.
+
+Drop
+^^^^
+
+The drop is counted from the M9 straps, which the chip grid feeds, and the
+block's budget is 2.5% (17.5 mV) of the 3% limit per rail. The sums below use
+the PDK's sheet resistances (M1 1.268, M2 0.832, M4 0.487, M5 0.463 and
+M8 0.401 ohm/sq) and cut resistances (V2 and V3 17.2, V4 and V5 11.8, V6 and
+V7 8.2, V8 6.3 ohm).
+
+A VDD rail feeds 0.54 um of rows, so at 3.7 uA/um2 it carries 2.0 uA per um.
+M1 and M2 in parallel give 27.9 ohm/um. Between stacks 8 um apart the
+midpoint drops 2.0 uA/um x 27.9 ohm/um x (8 um)^2 / 8, or 0.45 mV. Each stack
+carries 16 uA through 46 ohm (two cuts a layer, and one on V5), which adds
+0.74 mV. The cells therefore see about 1.2 mV (0.2%), and the 8 um M9 pitch
+is set by the memories and by the chip grid, not by the rows.
+
+The worst memory is ``fakeregfile_64x64``, with the highest current density.
+Each net has 20 pin stripes, three M5 straps and three M8 straps over it.
+
+======================================== ===========================================
+step                                     drop
+======================================== ===========================================
+M4 pin stripe to the nearest M5 strap    0.21 mA a stripe, 5.1 ohm/um, 2.4 um
+                                         between straps: 0.1 mV
+V4, two bar cuts (5.9 ohm)               71 uA a crossing: 0.4 mV
+M5 strap between M8 straps 10 um apart   1.43 mA over 28 um, 2.14 ohm/um: 1.4 mV
+M5 to M8 stack, 15 cuts a layer          0.48 mA through 1.9 ohm: 0.9 mV
+M8 strap to the M9 strap, up to 4 um     1.43 mA, 0.25 ohm/um: 0.7 mV
+V8, 14 x 14 cuts                         below 0.1 mV
+total                                    about 3.5 mV (0.5%)
+======================================== ===========================================
+
+A ``fakeram_256x128`` has seven M5 straps of each net, each crossed by eight
+or nine M8 straps, and comes to about 1.5 mV. With the cells' drop on top, the
+estimate stays below 5 mV (0.7%). The rest of the 2.5% budget is kept as
+margin, because clock buffers and other dense clusters draw several times the
+average density, the memory currents are estimates, and the chip grid's own
+drop to the M9 straps comes on top of the block's.
+
+The widths follow from rules more than from the drop. The M5 width of
+0.216 um is the one at which the PDK's wide power via spans the strap, and
+the 2.4 um pitch puts three straps of each net over the 8.36 um register
+files. The M8 pitch of 10 um puts at least three straps of each net over the
+28 um register file, and 1.6 um on M8 and M9 stays under the 2.0 um maximum
+width.
 
 Clocks and timing
 -----------------
@@ -425,7 +565,7 @@ Clock tree
 ~~~~~~~~~~
 
 Each clock has one tree, built by the flow's tree builder with BUFx12 (LVT)
-buffers and wires estimated as M5. The 54 clock gates are resized from the
+buffers and wires estimated as M5. The 69 clock gates are resized from the
 wrapper's ICGx1 (RVT) to ICGx4 (LVT) before the tree is built, because the
 small gate's slow edge added about 100 ps to every gated branch. The builder
 balances the gated branches against the ungated flip-flops with delay

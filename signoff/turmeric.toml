@@ -18,14 +18,17 @@ sdc = ["constraints/turmeric.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+lib = "build/views/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+lib = "build/views/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+lib = "build/views/fakeregfile_64x64.lib"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
