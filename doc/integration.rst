@@ -2,9 +2,72 @@ Integration notes
 =================
 
 ``turmeric`` is a hard block for the transceiver DSP. Each lane spreads its
-symbols over four instances, so the die carries 16. This page lists what the
-chip level must provide and what it can rely on. Ports and registers are in
-the interface description (Turmeric-MLSE interface, all sections).
+symbols over four instances, so the die carries 16. Ports and registers are
+in the interface description (Turmeric-MLSE interface, all sections).
+
+The figures come from the first routed layout (commit 57ce53f, base variant,
+the released layout) and from its sign-off, power and hand-off runs, unless a
+row names another source. Closure of timing, the power grid and power is
+still in progress, so each figure is marked with the run that made it, and
+the block is not signed off.
+
+Outline and placement
+---------------------
+
+========================= ===============================================
+item                      value
+========================= ===============================================
+die (outline)             279.72 x 142.02 um, origin at the south-west
+                          corner
+core                      2.16 um inside the die on every side
+orientation               R0 only. A mirror swaps the sample and decision
+                          edges (MY) or the transmit input and output
+                          edges (MX)
+routing blockage          M1 to M9 over the whole outline, so no chip wire
+                          crosses the block
+signal pins               on all four edges, 0.3 um deep, on M4 and M6
+                          (west, east) and M5 and M7 (north, south)
+supply pins               VDD and VSS straps on M9, see Power grid
+========================= ===============================================
+
+Every edge carries pins, and the abstract blocks every routing layer over
+the block, so instances cannot abut. A channel must be left on each side for
+the wires to the pins. The horizontal step between instances must be a
+multiple of the 8 um M9 pitch, because the die width is not, so that every
+instance's straps land on the same chip straps (for example a step of 288 um
+leaves 8.28 um channels). The vertical step is free as far as the grid is
+concerned, because the straps run the full height.
+
+Pin map
+-------
+
+Positions run from the south-west corner, along the edge, and give the
+centres of the first and last pin of each group.
+
+====== ============================== ========= ===================
+edge   ports                          layers    position (um)
+====== ============================== ========= ===================
+west   ``in_ready``, ``in_sof``       M4        y 11.34, 13.21
+west   ``in_valid``                   M6        y 12.30
+west   ``in_data[127:0]``             M4, M6    y 14.10 to 130.67
+east   ``out_ready``, ``out_sof``     M4        y 42.59, 45.95
+east   ``out_valid``                  M6        y 44.30
+east   ``out_data[31:0]``             M4, M6    y 47.63 to 99.42
+north  AHB, ``hsel`` to ``hrdata``    M5, M7    x 44.75 to 123.08
+north  ``core_rst_n``, ``core_clk``,  M5        x 136.86 to 142.86
+       ``fabric_clk``,
+       ``fabric_rst_n``
+north  ``tx_in[263:0]``               M5, M7    x 167.72 to 201.17
+south  ``scan_en``                    M5        x 74.17
+south  ``test_mode``                  M7        x 75.73
+south  ``scan_in[15:0]``              M5, M7    x 77.29 to 100.82
+south  ``scan_out[15:0]``             M5, M7    x 102.40 to 125.90
+south  ``tx_out[263:0]``              M5, M7    x 167.72 to 201.17
+====== ============================== ========= ===================
+
+Each bus alternates between its two layers, bit by bit. ``tx_out[i]`` lies
+directly below ``tx_in[i]``, so the transmit bus can run straight from the
+host interface block above the instance to the transmit DSP below it.
 
 Clocks
 ------
@@ -12,33 +75,72 @@ Clocks
 =============== ========== ===================================================
 clock           period     notes
 =============== ========== ===================================================
-``core_clk``    1.0 ns     functional; 10 ns in ``shift``
-``fabric_clk``  2.5 ns     asynchronous to ``core_clk``; 10 ns in ``shift``,
+``core_clk``    1.0 ns     functional, 10 ns in ``shift``
+``fabric_clk``  2.5 ns     asynchronous to ``core_clk``, 10 ns in ``shift``
                            from the same tester source as ``core_clk``
 =============== ========== ===================================================
 
-Port budgets count from the mean clock arrival at the block's port
-registers, so the chip-level tree must deliver ``core_clk`` and
-``fabric_clk`` at the block's clock pins as ideal clocks of the stated
-uncertainty. The block is to hold its port registers within 30 ps of its
-mean arrival at every corner. In the first routed layout two registers of
-the core reset synchronizer lie 103 ps late at SS, and the block is not yet
-signed off (its pending list gives every open item).
+The port budgets count from the mean clock arrival at the block's port
+registers. To time the block against its neighbours as the budgets assume,
+the chip tree must deliver each clock at the block's clock pin earlier than
+at the neighbouring registers by the mean arrival at the port registers in
+the table below.
 
-The two domains meet only inside the block, in the AHB handshake. The paths
-between them are bounded to 1.0 ns with no hold check. The chip level needs
-no exception for them.
+============== ====== ================== ================ ==================
+clock          corner mean arrival at    mean arrival at  earliest / latest
+                      port registers     all registers    register (ps)
+                      (ps)               (ps)
+============== ====== ================== ================ ==================
+``core_clk``   SS     317.8              292.1            243.9 / 450.1
+``core_clk``   FF     191.1              181.4            147.6 / 301.0
+``fabric_clk`` SS     199.3              171.6            145.6 / 211.8
+``fabric_clk`` FF     119.8              110.0            94.4 / 146.3
+============== ====== ================== ================ ==================
+
+The port-register means come from sign-off of the first routed layout, the
+all-register means from the hand-off sessions (the reference of the port
+delays in the hand-off SDC), and the earliest and latest arrivals are the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models.
+The arcs of the timing models already count from the clock pin, so chip
+timing with the models needs no latency of its own for the block.
+
+In the first routed layout the two registers of the core reset synchronizer
+arrive 103 ps after the port-register mean at SS, against the specification's
+30 ps, and 40 ``tx_out`` bits use up to 48.8 ps more than their budget at SS
+in the timing model (Hand-off views of the first routed layout).
+
+The two domains meet only inside the block, in the AHB handshake, with paths
+bounded to 1.0 ns and no hold check. The chip level needs no exception for
+them.
 
 Resets
 ------
 
-Both resets are asynchronous at the pins. Minimum lengths are 10
-``core_clk`` cycles and 4 ``fabric_clk`` cycles for either reset (10 ns at
-the functional clocks). Both clocks must run during a reset. A core reset
-alone drops every frame in flight and makes bus accesses end with ERROR until
-the fabric domain sees it end. A fabric reset alone leaves the decoding and
-the register contents untouched. The specification (Resets) gives the
-details.
+Both resets are asynchronous at the pins and synchronized in their own
+domain by two register stages. Both clocks must run while either reset is
+low, because every other register resets synchronously.
+
+================ ============================== =====================================
+reset            minimum low time               ends
+================ ============================== =====================================
+``core_rst_n``   10 ``core_clk`` cycles and     two ``core_clk`` edges after the pin
+                 4 ``fabric_clk`` cycles        rises, and for the AHB port two
+                 (10 ns at the functional       ``fabric_clk`` edges after it
+                 clocks, 100 ns in ``shift``)
+``fabric_rst_n`` 4 ``fabric_clk`` cycles and    two ``fabric_clk`` edges after the
+                 10 ``core_clk`` cycles         pin rises
+================ ============================== =====================================
+
+At power-up both resets are held low together for the minimum time with the
+clocks running, and may be released in either order. ``in_ready`` and
+``out_valid`` stay low while the core domain is in reset. The first sample
+word and the first AHB transfer are accepted in the first cycle after their
+reset ends. A core reset alone drops every frame in flight and leaves the
+pass-through running, and bus accesses end with ERROR until the fabric domain
+sees it end. A fabric reset alone leaves the decoding and the register
+contents untouched. The specification (Resets) gives the details. In
+``shift`` (``test_mode`` high) the synchronizers are bypassed and the resets
+act directly.
 
 Data ports
 ----------
@@ -46,75 +148,137 @@ Data ports
 The samples enter on the west edge and the decisions leave on the east edge.
 The lane equalizer must present a frame start with ``in_sof`` and must
 tolerate ``in_ready`` low at any time. With ``out_ready`` high the block
-takes one frame of 14 x SUBDECODERS words every 256 cycles, which is 0.875
-words a cycle at 16 sub-decoders against the 0.83 words a cycle that a
-quarter lane delivers.
+takes one frame of 14 x SUBDECODERS words every 256 cycles, 0.875 words a
+cycle at 16 sub-decoders against the 0.83 words a cycle that a quarter lane
+delivers.
 
 The transmit bus enters on the north edge and leaves on the south edge with
 a latency of exactly two ``core_clk`` cycles. Its registers are never reset
 or gated.
 
+Power
+-----
+
+Power of one instance at TT in the function mode, over the steady window of
+each bench run of the first routed layout (Power reports of the first routed
+layout). The memory figures are estimates.
+
+========= =========================== ============== ============ ==============
+load      bench run                   standard cells memories     total mW
+                                      mW             mW (est.)    (16 instances)
+========= =========================== ============== ============ ==============
+full      sustained workload          63.28          85.97        149.25 (2,388)
+half      ``in_valid`` half the       46.06          86.00        132.06 (2,113)
+          cycles
+idle      ``in_valid`` low, transmit  6.15           85.82        91.97 (1,472)
+          bus at full activity
+========= =========================== ============== ============ ==============
+
+The memory figure of each macro is its Liberty view's internal power plus the
+power that the specification states for it (8 mW for a 256 x 128, 3 mW for a
+two-port macro), and hardly changes with the load. Power was not computed at
+SS or FF, and the gate-level runs have no cell delays, so glitch power is
+left out. Half load exceeds its limit of 65% of full load in this layout
+(72.79%).
+
+Power grid
+----------
+
+The block's grid uses the M1 and M2 cell rails, M9 straps over the whole
+core and an M8 grid over the memories. The chip grid must land on the M9
+straps, which are the block's supply pins. The grid is being redesigned, so
+the table holds the settings of the grid script as it stands. Positions are
+in block coordinates.
+
+================================= ==================================================
+setting                           value
+================================= ==================================================
+M9 straps                         vertical, 1.6 um wide, 2.4 um apart, one VDD and
+                                  one VSS in every 8 um
+M9 offset                         first strap centred 2 um east of the core edge,
+                                  which is at x = 2.16 um
+M9 strap centres (first routed    VSS at x = 4.16 + 8k um (35 straps), VDD at
+layout)                           x = 8.16 + 8k um (34 straps), y = 2.12 to 139.90 um
+cell rails                        M1 and M2, 18 nm wide on the 0.54 um row pitch
+memory grid                       M8 horizontal, 1.6 um wide, 3.4 um apart, 10 um
+                                  pitch, offset 1 um, and M5 vertical, 0.216 um
+                                  wide, 2.4 um pitch, offset 0.6 um, over each
+                                  memory with a 2 um halo (the first routed
+                                  layout has no M5 stripes)
+================================= ==================================================
+
+The specification allows 3% static IR drop per rail inside the block,
+measured from the M9 straps with ideal supplies. That is the block's share
+of the chip's budget, and the drop of the chip grid down to the M9 straps
+adds to it. The first routed layout misses its share: 8.66% on VSS (60.6 mV,
+at the accumulator RAM) and 8.65% on VDD (60.5 mV, at a delay-line RAM), an
+estimate because it rests on the stated memory power.
+
 Test
 ----
 
 ``scan_en`` and ``test_mode`` are 0 in functional mode. In ``shift`` both
-are 1 and both clocks are driven by one 100 MHz tester clock. The 16 chains
-run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have only an
-inverted output, so each chain inverts an odd or even number of times, as
-given in the scan report.
+are 1 and both clocks are driven by one 100 MHz tester clock. Chain ``i``
+runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-Power
------
+============ ============ =============== =====================================
+chains       length       output          lockup latch
+============ ============ =============== =====================================
+0, 3, 6, 9,  826 flops    not inverted    in chains 3 and 6
+12
+others       825 flops    inverted        in chains 2, 4 and 5
+============ ============ =============== =====================================
 
-The grid is on M8 and M9, over the cell rails and via stacks. The chip level
-must feed both rails from above on M9. Static IR drop inside the block is
-held to the share of the 3% limit given in the specification.
+The scan flip-flops have only an inverted output, so a chain of odd length
+inverts the shifted data. The lockup latches sit where a chain passes from
+``fabric_clk`` to ``core_clk`` flip-flops. A full load or unload takes 826
+shift cycles. All 16 chains were shifted through in a simulation of the
+first routed netlist.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into ``build/handoff``
-and checks them. Every view comes from the flow's final database, so the
-views, the GDS and the sign-off run describe the same layout.
+and checks them. ``HANDOFF_ODB`` selects another database. Every view comes
+from one database, so the views, the GDS and the sign-off run describe the
+same layout.
 
-====================== ==========================================================
-file                   contents
-====================== ==========================================================
-``turmeric.gds``       the layout, a copy of the flow's final GDS
-``turmeric.lef``       abstract of the outline and the pins, with every layer from
-                       M1 to M9 blocked over the whole block
-``turmeric.v``         gate-level netlist, without the fill, tap and decap cells
-``turmeric_ss.lib``    timing model at SS (0.63 V, 100 C)
-``turmeric_ff.lib``    timing model at FF (0.77 V, 0 C)
-``turmeric_ss.spef``   parasitics of the routed block, one file for each corner
-``turmeric_ff.spef``
-``turmeric.sdc``       function-mode constraints as read against the built tree
-``turmeric_shift.sdc`` shift-mode constraints as read against the built tree
-====================== ==========================================================
+=========================== =====================================================
+file                        contents
+=========================== =====================================================
+``turmeric.gds``            the layout, a copy of the flow's final GDS
+``turmeric.lef``            abstract of the outline and the pins, with the M9
+                            supply pins and every layer blocked over the block
+``turmeric.v``              gate-level netlist, without the fill, tap and decap
+                            cells
+``turmeric_ss.lib``         timing model at SS (0.63 V, 100 C)
+``turmeric_ff.lib``         timing model at FF (0.77 V, 0 C)
+``turmeric_ss_clocks.txt``  mean clock arrival at the registers at SS and FF,
+``turmeric_ff_clocks.txt``  in ps, the reference of the port delays
+``turmeric_ss.spef``        parasitics of the routed block, one file for each
+``turmeric_ff.spef``        corner
+``turmeric.sdc``            function-mode constraints as read against the built
+                            tree
+``turmeric_shift.sdc``      shift-mode constraints as read against the built tree
+=========================== =====================================================
 
 The timing models are written by OpenSTA (``write_timing_model``) in
 function mode, with the clocks propagated through the built tree and the
 parasitics of the same corner annotated. Each corner is written in an
-OpenROAD session that has loaded only that corner's Liberty (the kit's SS or
-FF cells and the memory views). With both corners loaded in one session the
-fast model takes the slow corner's operating point and the slow clock
-latency in its clock-to-output arcs, which would hide hold misses at the
-chip level.
+OpenROAD session that has loaded only that corner's Liberty, because with
+both corners loaded the fast model takes the slow clock-to-output. The
+constraints are read without their port driving cell, because the model
+would otherwise count the driver of the clock ports into every arc, so input
+arcs start from the transition that the chip level applies at the pin.
 
-The parasitics are extracted by OpenRCX with the kit's extraction rules. The
-kit has one set of rules, so both SPEF files carry the same resistance and
-capacitance, and the corners differ only in the cell views.
-
-The netlist and the abstract are written by OpenROAD (``write_verilog`` and
-``write_abstract_lef``), and the constraints by ``write_sdc`` after the
-block's constraints were read in each mode.
-
-The check that ends ``make handoff`` fails when a view is missing or empty
-(a SPEF without nets, or an SDC without the core clock, counts as empty),
-when a Liberty view does not state its corner's voltage and temperature,
-when a sample arc of the transmit path has the same delay in both models or
-a clock-to-output arc is not slower at SS, and when the pins of the abstract
-differ from the ports of the netlist in name or direction.
+The check that ends ``make handoff`` reads every view back. It fails when a
+view is missing or empty, when the GDS does not hold ``turmeric`` as its top
+cell, when the pins of the abstract or of either timing model differ from the
+netlist's ports, when the abstract has no M9 supply pins, when a SPEF misses a
+net of the netlist, when an SDC lacks one of the clocks, when a timing model
+states another corner, and when a port arc of a timing model does not fit
+the port budget at its corner. On the first routed layout it fails on 40
+``tx_out`` bits (Hand-off views of the first routed layout).
 
 Caveats
 ~~~~~~~
@@ -123,27 +287,30 @@ The memories are platform macros with abstract views and typical timing
 only. Their GDS cells are empty, because the kit gives them no layout, and
 the chip level must supply a layout for each of them. Inside the block their
 timing is derated by 10% at both corners, so every timing figure of the
-block that rests on them is an estimate. The port arcs of the models start
-or end at registers next to the pins and pass through no memory, but the
-block's own timing closure, on which the models depend, is such an estimate.
+block that rests on them is an estimate.
 
-The models hold the function mode only (``scan_en`` and ``test_mode`` at 0),
-so they have no scan paths. Shift timing at the chip level uses the netlist
-with its SPEF and ``turmeric_shift.sdc``.
+The timing models hold the function mode only (``scan_en`` and
+``test_mode`` at 0), so they have no scan arcs. Shift timing at the chip
+level uses the netlist with its SPEF and ``turmeric_shift.sdc``. The models
+list VDD and VSS as input pins without capacitance, which the chip level
+must tie to its supplies or ignore. Their cell area (21,937 um2 in the first
+routed layout) is the sum of the cell areas, while the outline in the
+abstract is 39,726 um2.
 
-The models are written without the port driving cell of the block's
-constraints, because the model would otherwise count the driver of the clock
-ports into every arc. Input arcs therefore start from the transition that
-the chip level applies at the pin. The clock latency of the built tree is
-inside every arc.
-
-The block's derates (5% on cells and nets, 10% on the memories) hardly enter
-the models. Written from the clock-tree database with and without them, the setup and
-hold arcs came out the same, and the clock-to-output arcs carried the early derate only. The
-chip level must therefore apply its own on-chip variation to the
-``turmeric`` cell.
+The models carry no on-chip variation, so the chip level applies its own to
+the ``turmeric`` cell. The kit has one set of extraction rules, so both SPEF
+files carry the same resistance and capacitance, and the corners differ only
+in the cell views.
 
 The port delays in both SDC files refer to the clock pin of the register
 nearest the mean clock arrival inside the block (``-reference_pin``). They
 apply to the netlist with its SPEF, for example in flat timing of the chip,
 and not to the Liberty cell, whose arcs already count from the clock port.
+
+Estimates
+~~~~~~~~~
+
+Every figure on this page that involves the memories is an estimate: timing
+(typical views derated by 10%), memory power (Liberty internal power and the
+specification's stated figures) and IR drop (the stated figures). The power
+figures also rest on gate-level runs without cell delays.

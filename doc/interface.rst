@@ -25,9 +25,9 @@ port path starts or ends at a register next to its pin.
 ================== ===== ====== ======== ===================================
 port               dir   width  clock    function
 ================== ===== ====== ======== ===================================
-``core_clk``       in    1             core clock, 1.0 GHz
+``core_clk``       in    1      -        core clock, 1.0 GHz
 ``core_rst_n``     in    1      async    core reset, active low
-``fabric_clk``     in    1             fabric clock, 400 MHz, asynchronous
+``fabric_clk``     in    1      -        fabric clock, 400 MHz, asynchronous
 ``fabric_rst_n``   in    1      async    fabric reset, active low
 ``in_valid``       in    1      core     sample word valid
 ``in_sof``         in    1      core     first word of a frame
@@ -59,19 +59,23 @@ port               dir   width  clock    function
 
 Port budgets in function mode, from the mean clock arrival:
 
-=============================== ============ =============
-group                           input delay  output delay
-=============================== ============ =============
-``in_*``                        400 ps       400 ps
-``out_*``                       450 ps       450 ps
-``tx_*``                        550 ps       550 ps
-AHB (``h*``)                    1.1 ns       1.1 ns
-scan and test                   40% of period 40% of period
-=============================== ============ =============
+================================ ============== ==============
+group                            input delay    output delay
+================================ ============== ==============
+``in_*``                         400 ps         400 ps
+``out_*``                        450 ps         450 ps
+``tx_*``                         550 ps         550 ps
+AHB (``h*``)                     1.1 ns         1.1 ns
+scan and test                    40% of period  40% of period
+``core_rst_n``, ``fabric_rst_n`` none, 1.0 ns   none
+                                 from the pin
+================================ ============== ==============
 
-In ``shift`` mode both clocks run at 10 ns and every port is held to 40% of
-the period. Minimum delays are 0. Ports are driven by a ``BUFx4_ASAP7_75t_R``
-and loaded with 5 fF.
+The reset pins are asynchronous. In function mode their paths to the first
+stage of their synchronizers are bounded to 1.0 ns from the pin, with no hold
+check. In ``shift`` mode both clocks run at 10 ns and every port, the reset
+pins included, is held to 40% of the period. Minimum delays are 0. Ports
+are driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 
 Sample input
 ------------
@@ -111,7 +115,10 @@ with ``haddr[1:0]`` = 0 are legal. Others end with ERROR and have no effect.
 The data phase of every legal transfer holds ``hreadyout`` low until the core
 domain has carried out the access, which takes a few cycles of each clock.
 An ERROR response is the usual two cycles: ``hresp`` high with ``hreadyout``
-low, then both high.
+low, then both high. IDLE and BUSY transfers (``htrans[1]`` low) get a
+zero-wait OKAY response and have no effect, and ``hburst``, ``hprot`` and
+``htrans[0]`` are not used. ``hrdata`` holds the data of the last completed
+read until the next read completes.
 
 While the fabric reset lasts ``hreadyout`` is high, ``hresp`` is 0 and
 transfers are ignored. While the fabric sees the core domain in reset every
@@ -127,39 +134,39 @@ listed read 0 and ignore writes, with an OKAY response. Writes to read-only
 registers are ignored. All registers are in the core domain and return to
 their reset values on a core reset.
 
-========== =================== ===== =============== ==========================
-address    name                type  reset           fields
-========== =================== ===== =============== ==========================
-0x000      ``ID``              RO    0x544D0110      [31:16] 0x544D, [15:8]
-                                                     version 1, [7:0]
-                                                     SUBDECODERS
-0x004      ``CONTROL``         RW    0x7             [0] ADAPT_ENABLE,
-                                                     [1] LMS1_ENABLE,
-                                                     [2] LMS2_ENABLE
-0x008      ``THRESHOLDS``      RW    0x4000C0        [7:0] T0, [15:8] T1,
-                                                     [23:16] T2, signed
-0x00C      ``LEVELS``          RW    0x6020E0A0      [8c+7:8c] N(c), signed
-0x010      ``MU``              RW    8               [3:0] mu, 4 to 12
-0x014      ``ECHO_DELAY1``     RW    64              [10:0] D1, 64 to 2,000
-0x018      ``ECHO_DELAY2``     RW    128             [10:0] D2, 64 to 2,000
-0x01C      ``ECHO_WEIGHT1``    RW    0               [9:0] W1, signed, read
-                                                     sign-extended
-0x020      ``ECHO_WEIGHT2``    RW    0               [9:0] W2, as W1
-0x024      ``FRAMES_IN``       RO    0               complete frames accepted
-0x028      ``FRAMES_OUT``      RO    0               frames whose last word
-                                                     has left
-0x02C      ``DROPPED_WORDS``   RO    0               words discarded while a
-                                                     frame start was due
-0x030      ``ABANDONED_FRAMES`` RO   0               partial frames ended by
-                                                     ``in_sof``
-0x034      ``FLUSHES``         RO    0               frames flushed without a
-                                                     next word
-0x100 +4p  ``ACC[p]``          RW    unwritten       [23:0] accumulator of
-                                                     pattern p, read
-                                                     sign-extended
-0x200 +4p  ``TABLE[p]``        RO    N0(p mod 4)     [7:0] working table entry
-                                                     p, read sign-extended
-========== =================== ===== =============== ==========================
+========== ====================== ===== =============== ==========================
+address    name                   type  reset           fields
+========== ====================== ===== =============== ==========================
+0x000      ``ID``                 RO    0x544D0110      [31:16] 0x544D, [15:8]
+                                                        version 1, [7:0]
+                                                        SUBDECODERS
+0x004      ``CONTROL``            RW    0x7             [0] ADAPT_ENABLE,
+                                                        [1] LMS1_ENABLE,
+                                                        [2] LMS2_ENABLE
+0x008      ``THRESHOLDS``         RW    0x4000C0        [7:0] T0, [15:8] T1,
+                                                        [23:16] T2, signed
+0x00C      ``LEVELS``             RW    0x6020E0A0      [8c+7:8c] N(c), signed
+0x010      ``MU``                 RW    8               [3:0] mu, 4 to 12
+0x014      ``ECHO_DELAY1``        RW    64              [10:0] D1, 64 to 2,000
+0x018      ``ECHO_DELAY2``        RW    128             [10:0] D2, 64 to 2,000
+0x01C      ``ECHO_WEIGHT1``       RW    0               [9:0] W1, signed, read
+                                                        sign-extended
+0x020      ``ECHO_WEIGHT2``       RW    0               [9:0] W2, as W1
+0x024      ``FRAMES_IN``          RO    0               complete frames accepted
+0x028      ``FRAMES_OUT``         RO    0               frames whose last word
+                                                        has left
+0x02C      ``DROPPED_WORDS``      RO    0               words discarded while a
+                                                        frame start was due
+0x030      ``ABANDONED_FRAMES``   RO    0               partial frames ended by
+                                                        ``in_sof``
+0x034      ``FLUSHES``            RO    0               frames flushed without a
+                                                        next word
+0x100 +4p  ``ACC[p]``             RW    unwritten       [23:0] accumulator of
+                                                        pattern p, read
+                                                        sign-extended
+0x200 +4p  ``TABLE[p]``           RO    N0(p mod 4)     [7:0] working table entry
+                                                        p, read sign-extended
+========== ====================== ===== =============== ==========================
 
 ``MU`` and the echo delays are clamped on write: a value below the range is
 stored as its lower end and a value above it as its upper end, and reads
@@ -205,7 +212,7 @@ are in flight                               applied in one order through the
                                             word first uses it is free during
                                             traffic, and is the next accepted
                                             word when the block is empty.
-``ECHO_DELAYk`` write that changes it      Takes effect from a free word
+``ECHO_DELAYk`` write that changes it       Takes effect from a free word
                                             during traffic, and from the next
                                             accepted word when the block is
                                             empty. For the first word that
@@ -220,4 +227,44 @@ traffic
 Out-of-range ``MU`` or ``ECHO_DELAYk``      Clamped on write, see above.
 Two bus accesses                            Carried out one at a time in bus
                                             order.
+Counter read while its event occurs         Returns the count as it stood in
+                                            the core cycle in which the access
+                                            is carried out. An event counted
+                                            in that cycle is not included and
+                                            shows in a later read. Which
+                                            events of the transfer's own time
+                                            are included is free.
+``ECHO_WEIGHTk`` read while LMS runs        Returns the weight of the core
+                                            cycle in which the access is
+                                            carried out. Which steps of words
+                                            in flight it includes is free.
+``ACC[p]`` access while words enter         A word update takes precedence, so
+with ``ADAPT_ENABLE`` set                   the access enters the update
+                                            pipeline in the first cycle in
+                                            which no word enters, and the
+                                            transfer waits for it. With
+                                            ``ADAPT_ENABLE`` clear the access
+                                            never waits for words.
+Adaptation and the frame-boundary swap      Frame ``f`` is decoded with the
+                                            table as it stood after the update
+                                            of its tail word. Updates of later
+                                            words, and ``ACC`` writes ordered
+                                            after that update, reach the
+                                            decoders from frame ``f + 1``,
+                                            even when they are applied before
+                                            the decoders start frame ``f``.
+``ACC[p]`` write and a frame's tail word    A write ordered before the tail
+                                            word's update is in that frame's
+                                            table. During traffic this order
+                                            is free, so the first frame that
+                                            uses the written value is free.
+Fabric reset during a write                 May or may not take effect. An
+                                            ``ACC`` access that the core has
+                                            started always completes, and the
+                                            next ``ACC`` access waits for it.
+Word with ``in_sof`` in the last cycle of   The word is the tail and the frame
+a flush count                               is not flushed.
+Words discarded while a flush count runs    Count as cycles in which no word
+                                            enters, so they do not stop the
+                                            flush.
 =========================================== ===================================

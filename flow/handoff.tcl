@@ -77,6 +77,14 @@ if {$view eq "abstract"} {
 # timing model
 if {$view ne "abstract"} {
   write_timing_model -library_name turmeric_$corner -cell_name turmeric $out/turmeric_$corner.lib
+
+  # the port budgets count from the mean clock arrival at the registers, which
+  # the model does not carry, so it goes into a file of its own
+  set channel [open $out/turmeric_${corner}_clocks.txt w]
+  foreach clock {core_clk fabric_clk} {
+    puts $channel [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+  }
+  close $channel
   exit
 }
 

@@ -8,7 +8,7 @@ POWER_RUNS = workload idle half
 SIGNOFF_REPORT ?= build/signoff/turmeric/report.json
 OWN_CHECKS = check-gating check-slvt check-utilization check-chains check-power check-port-skew
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) power-report
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -38,7 +38,7 @@ check-chains:
 # signoff's power check on the final database, once per bench run. Its exit
 # status is left to the ratio script, which rejects a report without a passed
 # power check, and the folders are cleared so that no earlier report is read.
-check-power:
+check-power: macro-views
 	@for run in $(POWER_RUNS); do \
 	  rm -rf $(CHECK_OUT)/power_$$run; \
 	  signoff run signoff/turmeric.toml --only power -D load=$$run --out $(CHECK_OUT)/power_$$run -j 4 || true; \
@@ -47,3 +47,31 @@ check-power:
 	  --full $(CHECK_OUT)/power_workload/report.json \
 	  --idle $(CHECK_OUT)/power_idle/report.json \
 	  --half $(CHECK_OUT)/power_half/report.json
+
+# power by unit of the three power runs that check-power leaves behind
+POWER_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+
+power-report:
+	$(PYTHON) scripts/power_by_unit.py --netlist $(POWER_NETLIST) --limits signoff/turmeric.limits.toml \
+	  --full $(CHECK_OUT)/power_workload --half $(CHECK_OUT)/power_half --idle $(CHECK_OUT)/power_idle
+
+# power ratios before routing, on the placed or clock-tree database: signoff's
+# power check writes the activity of that database's gate-level run and then
+# stops at extraction, so its verdict is ignored and the estimate reads the
+# activity with placement parasitics
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_OUT ?= $(CHECK_OUT)/estimate
+
+.PHONY: power-estimate
+power-estimate: macro-views
+	@for run in $(POWER_RUNS); do \
+	  rm -rf $(ESTIMATE_OUT)/$$run; \
+	  signoff run signoff/turmeric.toml --only power -D load=$$run -D stage=$(ESTIMATE_STAGE) \
+	    -D results=$(patsubst %/,%,$(dir $(CHECK_RESULTS))) --out $(ESTIMATE_OUT)/$$run -j 4 >/dev/null 2>&1 || true; \
+	  POWER_DATABASE=$(CHECK_RESULTS)/$(ESTIMATE_STAGE).odb \
+	  POWER_ACTIVITY=$(ESTIMATE_OUT)/$$run/activity/activity.tcl \
+	  POWER_OUT=$(ESTIMATE_OUT)/$$run.txt FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -exit scripts/power_estimate.tcl | grep '^power estimate' || exit 1; \
+	  grep -q standard_cells_mw $(ESTIMATE_OUT)/$$run.txt || exit 1; \
+	done
+	@$(PYTHON) -c "import sys; v={r: float(open('$(ESTIMATE_OUT)/'+r+'.txt').read().split()[1]) for r in ('workload','idle','half')}; print('power estimate at $(ESTIMATE_STAGE): idle %.2f%%, half %.2f%% of full load (%.2f mW)' % (100*v['idle']/v['workload'], 100*v['half']/v['workload'], v['workload']))"
