@@ -4,19 +4,15 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow repair}} {
+if {$mode ni {func shift flow}} {
   error "turmeric.sdc: unknown mode $mode"
 }
 
 # the flow times function with scan_en left free, so that the chains' shift
-# paths and the clock gates' test enables get hold repair as well
-set scan_en_free [expr {$mode in {flow repair}}]
-
-# the routed repair also leaves test_mode free and times hold on the reset
-# pins and between the clocks, as the shift mode does, while its setup stays
-# the function mode's
-set shift_hold [expr {$mode eq "repair"}]
-if {$mode in {flow repair}} {
+# paths and the clock gates' test enables get hold repair as well, and it
+# times the hold of the chains' crossings between the clocks as shift does
+set flow_mode [expr {$mode eq "flow"}]
+if {$flow_mode} {
   set mode func
 }
 
@@ -50,20 +46,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test controls
 if {$mode eq "func"} {
   # scan is off in function
-  if {!$scan_en_free} {
+  if {!$flow_mode} {
     set_case_analysis 0 [get_ports scan_en]
   }
 
   # function uses the reset synchronizers
-  if {!$shift_hold} {
-    set_case_analysis 0 [get_ports test_mode]
-  }
+  set_case_analysis 0 [get_ports test_mode]
 } else {
   # shift mode holds the scan enable high
   set_case_analysis 1 [get_ports scan_en]
 
   # the reset synchronizers are bypassed in shift
   set_case_analysis 1 [get_ports test_mode]
+
+  # the tester holds both resets inactive from before shift starts until it ends
+  set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 }
 
 # on-chip variation
@@ -123,16 +120,10 @@ set_output_delay {*}$fabric_outside -min 0 $bus_outputs
 # scan and test
 set_input_delay {*}$core_outside -max $test_budget [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-if {$scan_en_free} {
+if {$flow_mode} {
   # the scan enable switches only in shift, at 100 MHz, where the shift mode
   # times it; the flow leaves it free only for hold repair on the shift paths
   set_false_path -setup -from [get_ports scan_en]
-}
-if {$shift_hold} {
-  # with test_mode free the reset pins reach every register through the
-  # synchronizer bypass; that path is used only in shift, whose mode times
-  # its setup at 100 MHz, so the repair times only its hold
-  set_false_path -setup -from [get_ports {test_mode core_rst_n fabric_rst_n}]
 }
 set_output_delay {*}$core_outside -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
@@ -156,9 +147,18 @@ if {$mode eq "func"} {
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 
   # the synchronizer settles the reset pin, so no hold check applies
-  if {!$shift_hold} {
-    set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+  set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+}
+
+# data pins of the scan flops of one clock
+proc scan_data_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "D" && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
   }
+  return $pins
 }
 
 # clock crossings
@@ -167,17 +167,25 @@ if {$mode eq "func"} {
   # stable by the bus handshake, so it is bounded to 1 ns instead of timed
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
-  # a synchronized crossing has no hold relation between the clocks
-  if {!$shift_hold} {
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-  }
-
   # fabric to core paths end at the request synchronizer or at the bus data
   # that the handshake holds, so they are bounded the same way
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-  # a synchronized crossing has no hold relation between the clocks
-  if {!$shift_hold} {
+  # a synchronized crossing has no hold relation between the clocks; the flow
+  # keeps the scan inputs timed, where a chain passes from one clock to the
+  # other through a lockup latch, as the shift mode times them
+  if {$flow_mode} {
+    set_false_path -hold -from [get_clocks core_clk] -to [scan_data_pins fabric_clk]
+    set_false_path -hold -from [get_clocks fabric_clk] -to [scan_data_pins core_clk]
+  } else {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
     set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
   }
+} else {
+  # every flop captures its scan input while scan_en is high, so a path from
+  # the other clock into a scan flop's D pin is never captured in shift; the
+  # scan shift simulation of the routed netlist shows each chain shifting
+  # through every flop with scan_en high
+  set_false_path -hold -from [get_clocks core_clk] -to [scan_data_pins fabric_clk]
+  set_false_path -hold -from [get_clocks fabric_clk] -to [scan_data_pins core_clk]
 }
