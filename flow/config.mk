@@ -64,7 +64,7 @@ export POST_CTS_TCL = $(TURMERIC_HOME)/flow/cts_post.tcl
 # found no legal site beside the history RAMs (DPL-0036)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 12
 export TNS_END_PERCENT = 100
 
 # routing and finish

@@ -218,7 +218,7 @@ for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
         set latch [odb::dbInst_create $scan_block $lockup_master "scan_lockup_$chain_index"]
         [$latch findITerm D] connect $previous
         [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-        $latch setLocation {*}[$inst getLocation]
+        $latch setLocation {*}[$previous_inst getLocation]
         $latch setPlacementStatus PLACED
         set previous [output_net $latch Q]
         incr lockups
