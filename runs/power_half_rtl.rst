@@ -90,7 +90,7 @@ its cycle. Every gate goes through the clock gate wrapper.
 
 The sub-decoders were left alone. Their stage-2 inputs are already isolated
 on idle cycles, and the tree above their 16 gates is six buffers, so a gate
-above them would save little. Their share above 57% was not traced further.
+above them would save little. Their share above 57% is traced below.
 
 Function
 --------
@@ -148,11 +148,108 @@ idle  5.90 mW, 9.36%          5.75 mW, 8.90%          6.15 mW, 9.72%
 
 At half load the canceller fell from 7.65 to 5.21 mW (registers, logic and
 its clock branch), the adaptation by 0.44 mW and the history by 0.2 mW. The
-block buffer's logic still draws more at half load than at full load, and was
-not traced further. Full load rose by 1.5 mW, of which 1.1 mW is logic in the
+block buffer's logic still draws more at half load than at full load, which
+is traced below. Full load rose by 1.5 mW, of which 1.1 mW is logic in the
 sub-decoders' cones, whose RTL did not change, and 0.24 mW the larger clock
 tree with its 15 added gates. The estimate misses the 65% limit by 2.2
 points, and the half-load target of 62% needs more than this change.
+
+Inputs of idle units
+--------------------
+
+The transition densities of the half and full bench runs on the clock-tree
+database of the changed RTL were compared pin by pin for the sub-decoders,
+the block buffer, the canceller and the adaptation. A register or input that
+moves on cycles without work would show a higher ratio than the work it
+does. The sums below are in 10^9 transitions per second:
+
+=================================== ========= ========= ======
+pins                                full      half      ratio
+=================================== ========= ========= ======
+sub-decoder registers, all 16       1364.8    842.8     62%
+of these, branch-metric registers   853.0     527.5     62%
+of these, block rows                110.4     67.7      61%
+of these, sample and symbols        107.3     66.1      62%
+canceller registers                 446.3     286.2     64%
+block buffer read data              57.3      35.0      61%
+block buffer write data             50.1      62.4      125%
+block buffer address                4.6       5.6       121%
+adaptation stage 1 data inputs      5.4       6.9       127%
+transmit bus registers              263.6     263.9     100%
+=================================== ========= ========= ======
+
+The sub-decoders, the block rows, the read data and the canceller move in
+proportion to their work. Per cycle with its gate open, a branch-metric
+register of sub-decoder 0 toggles as often at half load as at full load.
+Its gate is open on 90.4% of the full-load window and on 56.6% of the
+half-load window. The two windows each hold output frames 2 to 12, but
+they do not hold the same share of work:
+
+==================================== ========= ========= ======
+per cycle of the window              full      half      ratio
+==================================== ========= ========= ======
+canceller first stage loaded         0.778     0.488     63%
+sub-decoder gate open                0.904     0.566     63%
+block ends (history end gate)        3.5e-3    2.2e-3    63%
+output port gate open                0.883     0.504     57%
+==================================== ========= ========= ======
+
+Within its window the full-load run takes in fewer words than it sends
+out, so the units ahead of the output do 63% of the full-load work at half
+load. The pass-through, the clock trunk and the top-level registers (about
+4.8 mW) do not scale, so even gating that is perfect on idle cycles gives
+about 66% against these windows. The target of 62% cannot be reached by
+holding idle inputs alone, and the choice of window has to be settled
+first.
+
+Only the block buffer's write port moved on idle cycles. When a RAM is not
+accessed, its address and write data fall back to address 0 and the carry,
+so at half load both switch between the word and those defaults on every
+gap. The adaptation's first-stage data inputs do the same between a word
+and the bus request, but those registers are gated and the cone is small.
+
+A trial change let an idle RAM take the arriving word's address and data,
+which the canceller holds between words. It passed every function check
+(below), and its clock-tree estimate gave these figures for the block
+buffer's logic:
+
+============================ ========= ========= =========
+block buffer logic           full      half      idle
+============================ ========= ========= =========
+changed RTL, first round     0.720 mW  0.925 mW  0.001 mW
+trial change                 1.060 mW  0.676 mW  0.002 mW
+============================ ========= ========= =========
+
+Half load fell by 0.25 mW, but full load rose by 0.34 mW, because the RAM
+that is not written now follows every word at full load as well. The trial
+was withdrawn, so the RTL is that of the first round. The next change
+should let only the RAM that takes the word follow it, and keep the other
+on the carry and address 0.
+
+The trial was checked as follows:
+
+.. code-block:: text
+
+   make sim           11 of 11 runs BENCH PASS
+   RESET_X PASS
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed (lines 99.772 %, branches 98.718 %)
+   PASS  mutants      2 of 2 items passed (all 30 of 30 caught, control 20 of 20)
+   PASS  equiv        6 of 6 items passed
+   gating share: 99.91% of 12676 flip-flops outside the pass-through, limit at least 92.0% PASS
+
+The gating share was measured on the synthesized and on the clock-tree
+database. The whole-block estimate of the trial (full 67.48 mW, half
+45.02 mW or 66.72%, idle 6.34 mW or 9.40%) does not compare with that of
+the first round. Its placement used the flow scripts of an earlier
+revision, with 1.7 mW more in the transmit bus at every load, and its flat
+synthesis put 6,600 more cells into the sub-decoders' logic, whose RTL did
+not change. Only the block buffer's rows compare.
+
+Not checked: the narrower change to the write port, and the ratio over
+windows that hold the same input frames at both loads.
 
 Power rests on the abstract memory views and on a zero-delay simulation
 without glitches, so all figures are estimates.

@@ -144,6 +144,7 @@ module turmeric_tb;
   bit random_traffic = 1'b0;
   bit garbage_when_idle = 1'b0;
   bit input_done = 1'b0;
+  real input_done_time = 0.0;
   bit word_accepted = 1'b0;
   bit word_arrived = 1'b0;
   int word_index = 0;
@@ -383,6 +384,7 @@ module turmeric_tb;
       if (word[131]) begin
         stream_running = 1'b0;
         input_done = 1'b1;
+        input_done_time = $realtime;
         in_valid = 1'b0;
       end else if (gap_left > 0) begin
         gap_left--;
@@ -968,8 +970,7 @@ module turmeric_tb;
     decisions = 16 * (sof_words[12] - sof_words[2]);
     scaled = (longint'(decisions) * 1000 + longint'(cycles / 2)) / longint'(cycles);
     $display("FIGURE decisions_per_cycle %0d.%03d", scaled / 1000, scaled % 1000);
-    $display("FIGURE steady_start_ns %0d", $rtoi(sof_time[2]));
-    $display("FIGURE steady_end_ns %0d", $rtoi(sof_time[12]));
+    print_load_window();
     expected_cycles = 10 * 256;
     expected_decisions = 10 * 14 * subdecoders * 16;
     if (cycles != expected_cycles || decisions != expected_decisions) begin
@@ -995,9 +996,23 @@ module turmeric_tb;
     if (sof_seen < 13) begin
       fail($sformatf("only %0d frames delivered, 13 needed for the measurement", sof_seen));
     end
-    $display("FIGURE steady_start_ns %0d", $rtoi(sof_time[2]));
-    $display("FIGURE steady_end_ns %0d", $rtoi(sof_time[12]));
+    print_load_window();
   endtask
+
+  // A load's window runs from output frame 2 while the input is still
+  // offered at its pace, and ends at frame 12 or at the last input word,
+  // whichever comes first. Once the input stops, the block drains the frames
+  // it holds, which is no longer the load being measured.
+  function automatic void print_load_window();
+    real window_end;
+
+    window_end = sof_time[12];
+    if (input_done && input_done_time < window_end) begin
+      window_end = input_done_time;
+    end
+    $display("FIGURE steady_start_ns %0d", $rtoi(sof_time[2]));
+    $display("FIGURE steady_end_ns %0d", $rtoi(window_end));
+  endfunction
 
   task automatic run_backpressure();
     int held;
