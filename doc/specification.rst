@@ -552,14 +552,23 @@ of ``y << 16`` are zero.
 
 In ``shift`` both clocks run at 10 ns from one tester source, so the two
 domains are timed together there, and every port is held to 40% of the
-period.
+period. The tester holds both resets inactive through shift, so they are
+constants there. Every flip-flop captures its scan input while ``scan_en``
+is high, so a path from one clock into a D pin of the other clock's scan
+flip-flops is never captured in shift, and its hold is not timed. The
+chains' own crossings, into scan inputs through the lockup latches, are
+timed.
 
 The flow itself times a third set of constraints, ``flow``, which is the
 function mode with ``scan_en`` left free. The scan paths between neighbouring
 flip-flops then get hold repair against the built tree, which the function
 mode, with ``scan_en`` held at 0, would not give them. Setup from ``scan_en``
 is not timed there, because the enable only switches in ``shift``, where the
-shift mode times it at 100 MHz. Sign-off times only ``func`` and ``shift``.
+shift mode times it at 100 MHz. The flow set also times hold from each clock
+into the other clock's scan inputs, as shift does, so the chains' crossings
+get hold repair too. Sign-off times only ``func`` and ``shift``. The flow
+repairs hold with a 12 ps margin, of which routing took up to 11 ps in the
+first routed layout.
 
 Clock tree
 ~~~~~~~~~~
@@ -573,8 +582,16 @@ buffers.
 
 The nine memories are held out of the tree builder, which would otherwise
 clock them from its tree of clock gates, ahead of the flip-flops. After the
-tree is built each memory gets its own BUFx12 beside its clock pins, driven
-from the register tree, and a register file's read and write clocks stay on
-one net. Timing is then repaired at SS and FF against the constraints read
+tree is built each memory gets its own BUFx12 beside its clock pins, and a
+register file's read and write clocks stay on one net. The memories ask
+50 ps of hold on every input, and most of their write data comes from
+flip-flops behind clock gates, whose branches arrive ahead of the register
+leaves. Each memory's buffer is therefore driven from the ungated tree net,
+within 50 um of its pins, that leaves most in hand of 15 ps of hold and
+60 ps of setup before repair: the parent of its nearest register leaf, or
+one of the eight nearest nets of the register tree and of the branches that
+feed the clock gates. An earlier clock gives the read side, with its 218 ps
+clock-to-output, what the write side's setup loses. The arrival that each
+memory gets is listed below. Timing is then repaired at SS and FF against the constraints read
 with the tree built, so that port budgets count from the real mean arrival.
 

@@ -43,3 +43,34 @@ the incremental global route, and the fill cells removed before the repair,
 whose sites the router may still see; the next attempt should reroute only
 the nets that the repair changed and check the database with
 ``check_placement`` and the router's own checker before detailed routing.
+
+Second attempt
+--------------
+
+The stage was rewritten. It now starts from the routed database before fill
+(``5_2_route.odb``), times the flow constraints, locks every cell that the
+repair did not add or resize while the new cells are legalized, reroutes the
+nets of the changed cells only, checks that each of them has a global route,
+and writes a global-routed database that the flow's own detailed routing,
+fill and finish steps take from there. On the released layout, with four
+threads:
+
+.. code-block:: text
+
+   worst slack max -71.30
+   worst slack min -1.05
+   [INFO RSZ-0038] Inserted 130 buffers in 92 nets.
+   [INFO RSZ-0051] Resized 141 instances: 16 up, 0 up match, 0 down, 125 VT
+   [INFO RSZ-0032] Inserted 69 hold buffers.
+   eco: 356 cells new, moved or resized, 692 nets routed again
+
+Locking the unchanged cells cut the rerouted nets from 4,584 to 692. The
+router's first pass reached 10% in 4 minutes with no violation, where the
+first attempt had counted 1.5 million markers, but the detailed router works
+on the whole block whatever the change, and it grew to 34.5 GB and was
+killed by the kernel for memory while two trial flows ran beside it. The
+repeated "marker bloat" warning of the first attempt came back on one net at
+(64.48, 96.70) on M3, beside the block-buffer RAM column, and was not traced.
+A routed ECO therefore costs a full detailed-routing run, about an hour at
+eight threads, and runs alone. It was not run again in this session, and
+``make signoff`` does not include it.

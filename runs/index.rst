@@ -27,7 +27,24 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       clean clone, 8 threads
 11    run 10, ECO, repair        ECO route    failed    -         -      -         -     -          eco_first
       constraints
+12    run 10, ECO second         ECO route    failed    -         -      -         -     -          eco_first
+      attempt, 4 threads
+13    run 10, new grid, IR only  IR           -         -         -      -         -     -          pdn_grid
+14    3425d5a RTL, trial at      clock tree   -109.6    -         -      -         -     -          power_half_rtl
+      committed scripts
+15    8f5e1e8 RTL, new           placement    -         -         -      -         -     -          transmit_repeaters,
+      transmit column                                                                                cts_trials
+16    run 15, memory clocks      clock tree   9.6       0         -61.3  -         -     -          cts_trials
+      on trunk (trial 2)
+17    run 15, memory clocks      clock tree   16.1      0         -12.6  -         -     -          cts_trials
+      near the pins (trial 5)
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
+
+Runs 12 to 17 were made in this order while the closing run was prepared.
+Run 13 replaced only the grid of run 10's database and ran sign-off's IR
+check on it. Runs 16 and 17 are trials 2 and 5 of the clock-tree trials,
+after the tree's repair, which inserted 13,360 and 13,761 hold buffers with
+a 15 ps margin.
 
 Run 10 is the first ``make signoff`` from a clean clone, and its layout is
 the released one. Its TNS counts the 124 internal endpoints; the 52
