@@ -248,8 +248,40 @@ revision, with 1.7 mW more in the transmit bus at every load, and its flat
 synthesis put 6,600 more cells into the sub-decoders' logic, whose RTL did
 not change. Only the block buffer's rows compare.
 
-Not checked: the narrower change to the write port, and the ratio over
-windows that hold the same input frames at both loads.
+The narrower change to the write port was not tried.
+
+Power windows
+-------------
+
+The work counts above showed that the full-load window did not hold a full
+load. The sustained case ends its input 316 ns before output frame 12, so
+the last eighth of the full-load window was the block draining frames it
+held, and the canceller loaded a word on 0.778 of the window's cycles where
+a full load gives 0.875. The bench now ends each load's window at frame 12
+or at the last input word, whichever comes first, so that both windows hold
+the load they name (full load 1,393 to 3,637 ns, half load 1,981 to
+6,355 ns). The throughput figure still counts frames 2 to 12.
+
+``make power-estimate`` on the first round's clock-tree database, with the
+bench's new windows:
+
+.. code-block:: text
+
+   power estimate: 70.878 mW in 123124 standard cells
+   power estimate: 5.799 mW in 123124 standard cells
+   power estimate: 44.296 mW in 123124 standard cells
+   power estimate at 4_1_cts: idle 8.18%, half 62.50% of full load (70.88 mW)
+
+=============== ================== ==================
+load            old windows        new windows
+=============== ================== ==================
+full            64.63 mW           70.88 mW
+half            43.46 mW, 67.24%   44.30 mW, 62.50%
+idle            8.90%              8.18%
+=============== ================== ==================
+
+Half load now meets its 65% limit in the estimate, 0.5 points above the 62%
+aimed at before routing. The routed figures come from the closing run.
 
 Power rests on the abstract memory views and on a zero-delay simulation
 without glitches, so all figures are estimates.
