@@ -42,10 +42,17 @@ if {![info exists halo_x] || ![info exists halo_y] || $halo_x < 2 || $halo_y < 2
   set halo_y 2
 }
 set text [read [open $grid_script]]
-foreach {-> layer} [regexp -all -inline {add_pdn_stripe[^\n]*-layer\s+(\S+)} $text] {
-  if {$layer ni {M1 M2 M8 M9}} {
-    fail "$grid_script: supply strap on $layer, outside the rails and M8/M9"
+# the grid stays on the rails and M8/M9, but for M5 straps over the memories
+# that cross their M4 supply pins
+set macro_grids [regexp -all -inline -line {^define_pdn_grid\s+-name\s+(\S+)[^\n]*-macro} $text]
+set macro_grids [lmap {line name} $macro_grids {set name}]
+foreach line [regexp -all -inline -line {^add_pdn_stripe[^\n]*} $text] {
+  regexp {\-layer\s+(\S+)} $line -> layer
+  regexp {\-grid\s+(\S+)} $line -> grid
+  if {$layer in {M1 M2 M8 M9} || ($layer eq "M5" && $grid in $macro_grids)} {
+    continue
   }
+  fail "$grid_script: supply strap on $layer in grid $grid, outside the rails, M8/M9 and the memories' M5"
 }
 
 # utilization at floorplan, cells and macros over the core
@@ -53,6 +60,7 @@ set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan
 set block [[$floorplan_db getChip] getBlock]
 set core [$block getCoreArea]
+
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
@@ -68,6 +76,40 @@ if {abs($utilization - $target_utilization) > $utilization_tolerance} {
 
 # the placed database from here on
 read_db $placed
+set block [ord::get_db_block]
+
+# every M5 supply strap lies over a memory and its 2 um halo
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend memory_boxes [list [expr {[$box xMin] - 2500}] [expr {[$box yMin] - 2500}] [expr {[$box xMax] + 2500}] [expr {[$box yMax] + 2500}]]
+  }
+}
+set stray 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      # via stacks leave short landing pads on M5; only straps count
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5" || max([$shape getDX], [$shape getDY]) < 2000} continue
+      set inside 0
+      foreach box $memory_boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$shape xMin] >= $x1 && [$shape yMin] >= $y1 && [$shape xMax] <= $x2 && [$shape yMax] <= $y2} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        incr stray
+      }
+    }
+  }
+}
+if {$stray > 0} {
+  fail "$placed: $stray M5 supply straps lie outside the memories and their halo"
+}
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
