@@ -592,6 +592,31 @@ within 50 um of its pins, that leaves most in hand of 15 ps of hold and
 one of the eight nearest nets of the register tree and of the branches that
 feed the clock gates. An earlier clock gives the read side, with its 218 ps
 clock-to-output, what the write side's setup loses. The arrival that each
-memory gets is listed below. Timing is then repaired at SS and FF against the constraints read
+memory gets is listed below.
+
+The arrivals below come from the closing run's clock-tree database (commit
+77cc5a9) with placement parasitics, against a mean of 433.0 ps at SS and
+258.7 ps at FF over all registers. Hold and setup are the worst at the
+memory's data pins before repair, as the selection saw them. They rest on
+the abstract memory views and are estimates.
+
+====================================== ============================ ======== ======== ========= =========
+memory                                 tree net                     SS (ps)  FF (ps)  hold (ps) setup (ps)
+====================================== ============================ ======== ======== ========= =========
+``backend.history.ram0``               parent of its register leaf  485.7    286.7    -97.3     332.1
+``backend.history.ram1``               register tree delay chain    434.0    257.2    -30.5     381.9
+``backend.reorder.ram0``               leaf feeding clock gates     352.0    207.8    90.8      163.0
+``backend.reorder.ram1``               leaf feeding clock gates     349.1    204.6    70.4      340.9
+``frontend.adaptation.accumulators``    branch feeding clock gates   180.3    100.4    146.8     274.9
+``frontend.block_buffer`` RAM 0        register tree delay chain    363.9    211.5    19.3      83.7
+``frontend.block_buffer`` RAM 1        register tree delay chain    363.6    211.2    12.9      48.7
+``frontend.canceller.delay_line`` 0    parent of its register leaf  546.3    332.3    -133.8    -12.8
+``frontend.canceller.delay_line`` 1    parent of its register leaf  586.6    368.3    -191.2    5.4
+====================================== ============================ ======== ======== ========= =========
+
+Where no net within 50 um gave a better balance, the memory stays on the
+parent of its nearest register leaf, and hold repair buffers its inputs
+(the two canceller delay lines and ``backend.history.ram0`` in the closing
+run). Timing is then repaired at SS and FF against the constraints read
 with the tree built, so that port budgets count from the real mean arrival.
 
