@@ -160,35 +160,33 @@ Power
 -----
 
 Power of one instance at TT in the function mode, over the steady window of
-each bench run of the first routed layout (Power reports of the first routed
-layout). The memory figures are estimates.
+each bench run of the closing run (commit 77cc5a9, Closing run). The memory
+figures are the specification's stated power (8 mW for a 256 x 128, 3 mW
+for a two-port macro) and are estimates.
 
 ========= =========================== ============== ============ ==============
 load      bench run                   standard cells memories     total mW
                                       mW             mW (est.)    (16 instances)
 ========= =========================== ============== ============ ==============
-full      sustained workload          63.28          85.97        149.25 (2,388)
-half      ``in_valid`` half the       46.06          86.00        132.06 (2,113)
+full      sustained workload          70.37          47.15        117.53 (1,880)
+half      ``in_valid`` half the       43.82          47.09        90.91 (1,455)
           cycles
-idle      ``in_valid`` low, transmit  6.15           85.82        91.97 (1,472)
+idle      ``in_valid`` low, transmit  5.91           47.00        52.91 (847)
           bus at full activity
 ========= =========================== ============== ============ ==============
 
-The memory figure of each macro is its Liberty view's internal power plus the
-power that the specification states for it (8 mW for a 256 x 128, 3 mW for a
-two-port macro), and hardly changes with the load. Power was not computed at
-SS or FF, and the gate-level runs have no cell delays, so glitch power is
-left out. Half load exceeds its limit of 65% of full load in this layout
-(72.79%).
+Power was not computed at SS or FF, and the gate-level runs have no cell
+delays, so glitch power is left out. Half load is 62.28% and idle 8.40% of
+full load, within the limits of 65% and 16%.
 
 Power grid
 ----------
 
 The block's grid uses the M1 and M2 cell rails, M9 straps over the whole
 core and an M8 grid over the memories. The chip grid must land on the M9
-straps, which are the block's supply pins. The grid is being redesigned, so
-the table holds the settings of the grid script as it stands. Positions are
-in block coordinates.
+straps, which are the block's supply pins. The table holds the settings of
+the grid script, which the closing run used. Positions are in block
+coordinates.
 
 ================================= ==================================================
 setting                           value
@@ -203,16 +201,16 @@ cell rails                        M1 and M2, 18 nm wide on the 0.54 um row pitch
 memory grid                       M8 horizontal, 1.6 um wide, 3.4 um apart, 10 um
                                   pitch, offset 1 um, and M5 vertical, 0.216 um
                                   wide, 2.4 um pitch, offset 0.6 um, over each
-                                  memory with a 2 um halo (the first routed
-                                  layout has no M5 stripes)
+                                  memory with a 2 um halo
 ================================= ==================================================
 
 The specification allows 3% static IR drop per rail inside the block,
 measured from the M9 straps with ideal supplies. That is the block's share
 of the chip's budget, and the drop of the chip grid down to the M9 straps
-adds to it. The first routed layout misses its share: 8.66% on VSS (60.6 mV,
-at the accumulator RAM) and 8.65% on VDD (60.5 mV, at a delay-line RAM), an
-estimate because it rests on the stated memory power.
+adds to it. The closing run (commit 77cc5a9) drops 1.38% at worst, with the
+memories at the specification's stated power, an estimate because it rests
+on those figures. The first routed layout, with the earlier grid, dropped
+8.66%.
 
 Test
 ----

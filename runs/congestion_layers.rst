@@ -32,6 +32,33 @@ the same column:
 
 .. image:: ../doc/images/grt_congestion_first.png
 
-The closing run's figures and picture follow below once it has routed.
-Moving the bus to M7 (a layer range for the transmit nets) was not tried in
-this session.
+Closing run
+-----------
+
+The closing run (commit 77cc5a9) global-routed with no overflow, and the
+router's own totals were 43.5% on M2, 41.3% on M3, 25.5% on M4, 16.3% on M5,
+9.4% on M6 and 1.8% on M7. Its guides, in the same box:
+
+====== =========== =============== =============== ===============
+layer  direction   first layout    closing run     closing, core
+====== =========== =============== =============== ===============
+M2     horizontal  65.7%           67.0%           44.6%
+M3     vertical    62.4%           60.4%           36.2%
+M4     horizontal  35.5%           35.7%           18.4%
+M5     vertical    44.9%           33.5%           11.3%
+M6     horizontal  14.1%           13.9%           6.8%
+M7     vertical    17.1%           2.9%            1.2%
+====== =========== =============== =============== ===============
+
+With three repeaters a bit, the bus runs in quarters of about 33 um, which
+the router now takes on M5 and below, and M7 in the box fell from 17.1% to
+2.9%. M5 fell by a quarter but still stands out at three times the core's
+demand. No overflow was left to cure, so neither the column nor the bus's
+layers were moved in this session; a layer range of M6 and M7 for the bus
+would move its 264 wires off M5, at the cost of a via stack at each
+repeater.
+
+The closing run's global-route congestion picture (``make
+congestion-image``):
+
+.. image:: ../doc/images/grt_congestion.png

@@ -38,16 +38,20 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       on trunk (trial 2)
 17    run 15, memory clocks      clock tree   16.1      0         -12.6  -         -     -          cts_trials
       near the pins (trial 5)
+18    77cc5a9, make signoff,     routed       -31.0     -43.8     -2.8   0         0     15,405     signoff_closing,
+      clean clone, 8 threads                                                                         congestion_layers
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
-Runs 12 to 17 were made in this order while the closing run was prepared.
+Run 18 is the closing ``make signoff`` from a clean clone, and its layout
+is the released one. Runs 12 to 17 were made in this order while it was
+prepared.
 Run 13 replaced only the grid of run 10's database and ran sign-off's IR
 check on it. Runs 16 and 17 are trials 2 and 5 of the clock-tree trials,
 after the tree's repair, which inserted 13,360 and 13,761 hold buffers with
 a 15 ps margin.
 
-Run 10 is the first ``make signoff`` from a clean clone, and its layout is
-the released one. Its TNS counts the 124 internal endpoints; the 52
+Run 10 is the first ``make signoff`` from a clean clone, whose layout was
+released before run 18. Its TNS counts the 124 internal endpoints; the 52
 ``tx_out`` ports miss by another 1,008 ps in all. Its overflow is the global
 router's, and its DRC count is the kit deck's markers in the two rules that
 stock blocks pass. A second ``signoff run --record`` of the final commit on

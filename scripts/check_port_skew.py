@@ -19,7 +19,7 @@ except (OSError, ValueError, KeyError, TypeError) as error:
     print(f"port skew: cannot read {args.report}: {error!r} FAIL")
     sys.exit(1)
 
-if clocks.get("status") not in ("pass", "fail"):
+if clocks.get("status") not in ("pass", "fail", "open"):
     print(f"port skew: the clocks check did not run ({clocks.get('status')}) FAIL")
     sys.exit(1)
 

@@ -12,49 +12,65 @@ flat block, `turmeric`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 ![routed turmeric](doc/images/final.png)
 
-The picture is the routed base layout of the first `make signoff` (runs/,
-signoff_first), with the M8 and M9 straps left out: macros in light green
-with their names, signal wiring on M2 to M7, the transmit bus as the pink
-column in the east third, pins at the edges.
+The picture is the routed layout of the closing `make signoff` (runs/,
+signoff_closing), with the M8 and M9 straps left out: macros in light green
+with their names, signal wiring on M2 to M7, the transmit bus as the column
+in the east third, pins at the edges.
 
-The design is **not signed off**. It has been taken from a clean checkout
-through synthesis, scan, placement, clock trees, routing and GDS, and the
-full `signoff` run has been made on the routed layout in both modes at every
-corner: 23 checks pass, and slack, clocks, electrical, ir and drc fail. Every
-miss stands in `signoff/pending` with its figure and cause, and a second run
-on the same layout with `--record` wrote `runs/signoff.csv` and found every
-other miss on that list (SIGNOFF OPEN but for the first record). A
-routed timing repair (`make eco`) met setup against the extracted parasitics
-but its detailed routing did not converge, so the released layout is the
-base one (runs/, eco_first). The RTL is frozen at commit 4786bff.
+The design is **not signed off**. The closing run took a clean clone of
+commit 77cc5a9 from RTL to GDS, wrote the hand-off views and ran the full
+`signoff` run on the routed layout in both modes at every corner: 22 checks
+pass, with the IR drop, DRC, half-load power and output budgets now met,
+and slack, clocks, electrical and record still fail (every miss stands in
+`signoff/pending`). The RTL changed once after its freeze at 4786bff, for
+half-load power (runs/, power_half_rtl). The routed ECO stage (`make eco`)
+is scripted but costs a full detailed route and was not part of the closing
+run (runs/, eco_first).
 
 ## Targets and results
 
-Figures come from the first `make signoff` run (clean clone of commit
-57ce53f, eight threads, 153 minutes; runs/, signoff_first). Timing, power
-and IR drop rest on the abstract SRAM views (typical timing only, derated by
-10%; power as the specification states it), so those figures are estimates.
+Figures come from the closing `make signoff` run (clean clone of commit
+77cc5a9, eight threads, 184 minutes; runs/, signoff_closing). Later commits
+change documents, run records, the pending list and two check scripts, not
+the design or the flow. Timing, power and IR drop rest on the abstract SRAM
+views (typical timing only, derated by 10%; power as the specification
+states it), so those figures are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 10.625 decisions a cycle, 0.875 per sub-decoder | 14.000 (16 sub-decoders) | `signoff` bench, goals |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass; 99.8% lines, 98.7% branches; 30 of 30, 18 of 20 | `signoff` |
+| throughput | at least 14 decisions a cycle, 0.875 per sub-decoder | 14.000 (16 sub-decoders) | `signoff` bench, goals |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass | `signoff` |
 | equivalence, gate-level bench | final netlist equals synthesis and RTL | pass | `signoff` equiv, rtl, gatesim |
-| cells | at most 1.5 x 104,000 | 99,313 synthesized, 115,278 placed | `signoff` size, placement |
-| outline | 2:1, long edges north and south, 54% at start | die 279.72 x 142.02 um (39,726 um2), core 275.40 x 137.70 um (37,923 um2); 54.10% at floorplan, 58.6% routed | `make check-utilization`, `signoff` placement |
-| setup at SS, 1.0 GHz | 0 ps | -71.3 ps (124 endpoints, block-buffer RAM write data); -57.5 ps at 52 `tx_out` ports | `signoff` slack |
-| hold at FF, and shift hold | 0 ps | -1.2 ps at FF (4 endpoints); -234.7 ps in `shift` at SS (reset pins, bus crossings) | `signoff` slack |
-| port register skew | 30 ps of the mean | 103.5 ps (2 of 784 registers) | `signoff` clocks (judges 50 ps), `make check-port-skew` (30 ps) |
-| clock slew at TT | 60 ps | 117 ps (the 5 lockup latches) | `signoff` clocks |
-| pin slew | Liberty's 320 ps | 474 ps on 204 pins of the pass-through | `signoff` electrical |
-| static IR drop | 3% per rail | 8.66% (VSS), 8.65% (VDD) | `signoff` ir |
-| DRC, LVS | kit deck, no class beyond a stock block's; LVS clean | 3,533 markers in 2 rules that stock blocks pass (V8.S.1-2, M7.W.2); LVS pass | `signoff` drc, lvs |
-| SLVT share | at most 25% of cells | 11.82% of logic cells | `make check-slvt` |
+| outline | 2:1, long edges north and south, 54% at start, die at most 39,726 um2 | die 279.72 x 142.02 um (39,726 um2); 54.74% at floorplan, 58.77% routed | `make check-utilization`, `signoff` goals |
+| setup at SS, 1.0 GHz | 0 ps | **-31.0 ps** (3 endpoints, bus bridge read path); `tx_out` budgets met | `signoff` slack |
+| hold at FF, and shift hold | 0 ps | **-2.8 ps** at FF (1 endpoint, `scan_in[14]`), in both modes; shift at SS met | `signoff` slack |
+| port register skew | 30 ps of the mean | **76.3 ps** at SS | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
+| clock slew at TT | 60 ps | **120 ps** on 2 sub-decoder flops | `signoff` clocks |
+| pin slew | Liberty's 320 ps | **442 ps** on 75 pins of one repair net | `signoff` electrical |
+| static IR drop | 3% per rail | 1.38% | `signoff` ir |
+| DRC, LVS | kit deck, no class beyond a stock block's; LVS clean | clean; LVS pass | `signoff` drc, lvs |
+| SLVT share | at most 25% of cells | 16.54% of logic cells | `make check-slvt` |
 | flops behind clock gates | at least 92% outside the pass-through | 99.91% | `make check-gating` |
-| idle power | at most 16% of full load | 9.72% (6.15 of 63.28 mW of standard cells, steady windows) | `make check-power` |
-| half-load power | at most 65% of full load | **72.79%** (46.06 of 63.28 mW), a miss | `make check-power` |
-| scan | 16 chains within 10%, shifted in simulation | 16 chains of 825 or 826 (1.001); all 16 shift a 1,716-bit pattern in the routed netlist | `make check-chains`, `make scan-shift` |
+| idle power | at most 16% of full load | 8.40% | `make check-power` |
+| half-load power | at most 65% of full load | 62.28% | `make check-power` |
+| scan | 16 chains within 10%, shifted in simulation | 16 chains of 825 or 826 (1.001); all 16 shift in the routed netlist | `make check-chains`, `make scan-shift` |
 | four-state reset | no unknown control output after reset | pass | `make reset-x` |
+| hand-off views | every view read back | pass | `make handoff` |
+
+Power on the sustained window was 117.5 mW, of which 47.2 mW are the
+memories' stated estimates (runs/, power_reports has the first layout's
+table by unit).
+
+## Release 1.0
+
+Release 1.0 is the layout of the closing run, commit 77cc5a9. `make
+signoff` and `make handoff` of that commit were run from a clean clone, and
+`signoff run --release` on the same layout ended SIGNOFF FAIL, because the
+release bars allow nothing open. The release is **not signed off**. Open
+items, each with its figure: setup -31.0 ps at SS, hold -2.8 ps at FF (both
+modes), port skew 76.3 ps (50 ps in `signoff`, 30 ps in the specification),
+clock slew 120 ps at TT, pin slew 442 ps on 75 pins, and the record check of
+`signoff` until a record run of this layout is committed.
 
 ## Tools
 
@@ -86,7 +102,9 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 | `make synth`, `make floorplan`, `make place` | the flow stages, in `build/flow` |
 | `make place-check` | placed checks, floorplan and scan targets, `signoff --early` |
 | `make cts`, `make grt`, `make route`, `make finish` | the later flow stages, to GDS |
-| `make eco` | timing repair on the routed database with extracted parasitics, rerouted and finished as the `eco` variant (its routing does not converge yet) |
+| `make eco` | timing repair on the routed database before fill, only new and resized cells moved, their nets rerouted and finished as the `eco` variant (a full detailed route, not run on the closing layout) |
+| `make power-estimate` | idle and half-load ratios on a placed or clock-tree database, before routing |
+| `make congestion-layers`, `make congestion-image` | wire demand by layer at the transmit column, and the global-route congestion picture |
 | `make handoff` | GDS, netlist, LEF, SS and FF Liberty, SPEF and SDC in `build/handoff`, with their check |
 | `make own-checks` | gating share, SLVT share, utilization, chain balance, idle and half-load power ratios, port skew against 30 ps |
 | `make scan-shift` | shifts a pattern through all 16 chains of the final netlist |
