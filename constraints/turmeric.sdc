@@ -75,6 +75,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+if {$flow_mode} {
+  # the placement repair buffers a high-fanout net into a tree whose branches
+  # the routed wires made slower than estimated (one 79-load net at 442 ps of
+  # slew, one 113-load net with 200 ps of wire ahead of its worst load), so the
+  # flow keeps every net to 24 loads; sign-off limits no fanout
+  set_max_fanout 24 [current_design]
+}
+
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 

@@ -536,8 +536,8 @@ The paths between the clocks are bounded by ``set_max_delay`` of 1.0 ns with
 no hold check. Each ends at a two-stage synchronizer or at data that the
 four-phase handshake holds stable while the request is high.
 
-Port budgets count from the mean clock arrival at the port registers, which
-are ordinary leaves of the balanced tree and lie within 30 ps of the mean at
+Port budgets count from the mean clock arrival over all of the clock's
+registers, and the registers at the ports lie within 30 ps of that mean at
 every corner. Inputs have 400 ps (samples), 450 ps (``out_ready``), 550 ps
 (transmit) and 1.1 ns (AHB) outside the block, so each input register sees
 between 420 ps and 1.3 ns of wire and buffering after uncertainty and
@@ -568,7 +568,11 @@ shift mode times it at 100 MHz. The flow set also times hold from each clock
 into the other clock's scan inputs, as shift does, so the chains' crossings
 get hold repair too. Sign-off times only ``func`` and ``shift``. The flow
 repairs hold with a 12 ps margin, of which routing took up to 11 ps in the
-first routed layout.
+first routed layout. The flow set also keeps every net to 24 loads:
+in the closing run the placement repair had buffered a 79-load net and a
+113-load net whose routed wires came out far slower than their estimates
+(442 ps of slew, and 200 ps of wire ahead of a setup miss). Sign-off limits
+no fanout.
 
 Clock tree
 ~~~~~~~~~~
@@ -619,4 +623,17 @@ parent of its nearest register leaf, and hold repair buffers its inputs
 (the two canceller delay lines and ``backend.history.ram0`` in the closing
 run). Timing is then repaired at SS and FF against the constraints read
 with the tree built, so that port budgets count from the real mean arrival.
+
+The tree builder balances the ungated register tree against the gated
+branches with a chain of delay buffers ahead of the register tree, about
+25 ps each at SS, and the registers at the die's edges, the pass-through
+banks and the reset synchronizers, then arrive 40 to 90 ps after the mean.
+After the memories are clocked, the port registers are brought to the mean
+step by step: the latest leaf of port registers loses the lowest delay
+buffer on its path, or, with none left, its leaf buffer is driven from one
+level higher. A step is kept only if the port registers' spread beyond
+15 ps of the mean shrinks and no clock net's slew passes 45 ps at SS, and
+the delay buffers left without a load are removed. The constraints are then
+read again, since the mean has moved. Registers that share a branch with
+the port registers move with them, and timing repair follows.
 

@@ -2,7 +2,7 @@ export DESIGN_NAME = turmeric
 export DESIGN_NICKNAME = turmeric
 export PLATFORM = asap7
 
-TURMERIC_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export TURMERIC_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 
 # synthesis

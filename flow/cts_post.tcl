@@ -1,116 +1,6 @@
 # orfs sources hooks inside a procedure
 global memory_clock_pins
-
-proc tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc drives_flops {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc is_tree_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-
-# clock buffers and inverters below a net, down to the flops and clock gates
-proc tree_leaves {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
-    set below {}
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend below [$output getNet]
-          }
-        }
-      }
-    }
-    if {[drives_flops $current]} {
-      lappend leaves $current
-    }
-    lappend pending {*}$below
-  }
-  return $leaves
-}
-
-# the nets above a buffer's input, nearest first, up to the net of the tree's root
-proc tree_ancestors {net root} {
-  set chain [list $net]
-  while {$net ne $root} {
-    set driver [tree_driver $net]
-    if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    lappend chain $net
-  }
-  return $chain
-}
-
-# where a net's driver sits, inside the core for a port
-proc driver_location {net} {
-  set driver [tree_driver $net]
-  if {$driver ne ""} {
-    return [[$driver getInst] getLocation]
-  }
-  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# the clock gate or port net that a clock net hangs from, through buffers
-proc gating_source {net} {
-  while {1} {
-    set driver [tree_driver $net]
-    if {$driver eq ""} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {![is_tree_buffer $inst]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-# database names keep their escapes, and the pin name gets its own
-proc sta_pin {iterm} {
-  set pin [string map {[ {\[} ] {\]}} [[$iterm getMTerm] getName]]
-  return [get_pins "[[$iterm getInst] getName]/$pin"]
-}
-
-# worst hold and setup slack at a macro's data pins, clock pins left out
-proc memory_slacks {inst} {
-  set hold 1e9
-  set setup 1e9
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    if {[string match *clk* [get_property $pin lib_pin_name]] || [llength [get_nets -quiet -of_objects $pin]] == 0} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
-      set hold [expr {min($hold, [get_property $pin slack_min])}]
-    }
-    set setup [expr {min($setup, [get_property $pin slack_max])}]
-  }
-  return [list $hold $setup]
-}
+source $::env(TURMERIC_HOME)/flow/clock_procs.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -151,6 +41,50 @@ foreach inst [$block getInsts] {
   incr latches
 }
 puts "cts_post: $latches lockup latches on the leaf nets of their launching flops"
+
+# flops on branch nets
+# the tree builder leaves a few flops on a net that also drives many leaf
+# buffers, and such a net spans the whole branch: in the closing run two of
+# them saw 120 ps of clock slew at TT once routed (60 ps allowed). Each moves
+# to the leaf net of the nearest leaf buffer on its branch.
+set moved_flops 0
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_tree_buffer $load]} {
+      set output [$load findITerm Y]
+      if {[$output getNet] ne "NULL" && [drives_flops [$output getNet]]} {
+        lappend buffers $load
+      }
+    }
+  }
+  if {[llength $buffers] < 4} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $buffer
+      set best $distance
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$nearest findITerm Y] getNet]
+  incr moved_flops
+}
+puts "cts_post: $moved_flops flops moved from branch nets to their nearest leaf"
 
 # port budgets count from the built tree's mean arrival, so the constraints
 # are read again now that the tree exists
@@ -304,96 +238,10 @@ dict for {name choice} $chosen {
 global_connect
 estimate_parasitics -placement
 
-# port registers
-# the port budgets count from the mean arrival, and registers at the ports
-# are to lie within 30 ps of it; their spread is printed for each clock
-proc is_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
-}
+source $::env(TURMERIC_HOME)/flow/cts_ports.tcl
 
-# flops within a few cells of a net, forward through data pins or backward
-# to the drivers
-proc flops_near {net direction limit} {
-  set found {}
-  set pending [list $net 0]
-  set seen [dict create]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current depth]
-    if {[dict exists $seen [$current getName]] || $depth > $limit} {
-      continue
-    }
-    dict set seen [$current getName] 1
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {$direction eq "forward" && [$iterm isInputSignal]} {
-        if {[is_flop $inst]} {
-          if {[[$iterm getMTerm] getName] ne "CLK"} {
-            lappend found $inst
-          }
-          continue
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet] [expr {$depth + 1}]
-          }
-        }
-      }
-      if {$direction eq "backward" && [$iterm isOutputSignal]} {
-        if {[is_flop $inst]} {
-          lappend found $inst
-          continue
-        }
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            lappend pending [$input getNet] [expr {$depth + 1}]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set port_flops [dict create]
-foreach bterm [$block getBTerms] {
-  set port_name [$bterm getName]
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" ||
-      $port_name in {core_clk fabric_clk scan_en test_mode} || [regexp {^scan_(in|out)} $port_name]} {
-    continue
-  }
-  # a reset pin also reaches every register through the synchronizer bypass,
-  # which function holds off, so only its synchronizer stages count
-  set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
-  set limit [expr {[string match *_rst_n $port_name] ? 3 : 12}]
-  foreach inst [flops_near [$bterm getNet] $direction $limit] {
-    dict set port_flops [$inst getName] $inst
-  }
-}
-
-proc clock_arrival {iterm} {
-  return [get_property [sta_pin $iterm] arrival_max_rise]
-}
-
-set arrivals [dict create]
-dict for {name inst} $port_flops {
-  set clock_pin [$inst findITerm CLK]
-  set port [gating_source [$clock_pin getNet]]
-  while {[$block findNet $port] eq "NULL"} {
-    set port [gating_source [[[$block findInst $port] findITerm CLK] getNet]]
-  }
-  dict lappend arrivals $port [list $inst [clock_arrival $clock_pin]]
-}
-
-dict for {port entries} $arrivals {
-  set sum 0.0
-  foreach entry $entries {
-    set sum [expr {$sum + [lindex $entry 1]}]
-  }
-  set mean [expr {$sum / [llength $entries]}]
-  set worst [lindex [lsort -real -decreasing -index 1 [lmap entry $entries {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]] 0]
-  puts [format "cts_post: %d port registers on %s, mean arrival %.1f ps, farthest %s at %.1f ps from it" \
-    [llength $entries] $port $mean [[lindex $worst 0] getName] [lindex $worst 1]]
-}
+# the port budgets count from the mean arrival, which the moves above changed
+source $::env(TURMERIC_SDC)
 estimate_parasitics -placement
 
 report_clock_skew
