@@ -11,6 +11,13 @@ row names another source. Closure of timing, the power grid and power is
 still in progress, so each figure is marked with the run that made it, and
 the block is not signed off.
 
+A later layout, run 19 of the run records (the flow of commit acc124e), is
+not released and its hand-off views were only built in a working copy. It
+brings the port registers to 31.1 ps of the mean arrival at the worst
+corner (the mean over all of a clock's registers at SS is 371.2 ps for
+``core_clk``), so the clock figures below, which come from earlier layouts,
+do not describe it.
+
 Outline and placement
 ---------------------
 

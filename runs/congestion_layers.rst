@@ -58,7 +58,10 @@ layers were moved in this session; a layer range of M6 and M7 for the bus
 would move its 264 wires off M5, at the cost of a via stack at each
 repeater.
 
-The closing run's global-route congestion picture (``make
-congestion-image``):
+In run 19 (runs/, cts_port_registers), with the port-register step and the
+24-load fanout limit, the same box read M4 35.3%, M5 35.3%, M6 15.1% and M7
+3.5%, against 17.7%, 11.6%, 6.5% and 1.2% over the core, with no overflow.
+
+Run 19's global-route congestion picture (``make congestion-image``):
 
 .. image:: ../doc/images/grt_congestion.png

@@ -40,10 +40,19 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       near the pins (trial 5)
 18    77cc5a9, make signoff,     routed       -31.0     -43.8     -2.8   0         0     15,405     signoff_closing,
       clean clone, 8 threads                                                                         congestion_layers
+19    acc124e, port registers,   routed       12.5      0         -6.0   0         0     15,292     cts_port_registers,
+      fanout 24, working copy,                                                                       congestion_layers
+      8 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
+Run 19 is the newest layout: commit acc124e's flow (``make macro-views
+finish``) in a working copy with its own build folder, then ``signoff run
+--record``, ``make handoff``, the own checks, the scan shift and the
+four-state reset check, each run by hand in that copy rather than by one
+``make signoff`` from a clean clone. Its TNS column gives the setup TNS
+(setup is met); hold misses by 8.9 ps in all.
 Run 18 is the closing ``make signoff`` from a clean clone, and its layout
-is the released one. Runs 12 to 17 were made in this order while it was
+is the released one (release 1.0). Runs 12 to 17 were made in this order while it was
 prepared.
 Run 13 replaced only the grid of run 10's database and ran sign-off's IR
 check on it. Runs 16 and 17 are trials 2 and 5 of the clock-tree trials,

@@ -1,20 +1,20 @@
 name,figure,value
 turmeric,bench_cycles,5284
 turmeric,bench_decisions_per_cycle,14
-turmeric,bench_steady_end_ns,3953
+turmeric,bench_steady_end_ns,3637
 turmeric,bench_steady_start_ns,1393
 turmeric,bench_subdecoders,16
-turmeric,cell_area_um2,15205.1
+turmeric,cell_area_um2,15292.2
 turmeric,core_area_um2,37922.6
 turmeric,decisions_per_subdecoder,0.875
 turmeric,die_area_um2,39725.8
-turmeric,excepted_endpoints,190
-turmeric,exceptions,10
-turmeric,hold_slack_ns,-0.234675
+turmeric,excepted_endpoints,271
+turmeric,exceptions,13
+turmeric,hold_slack_ns,-0.006039
 turmeric,max_delays_ns,1
 turmeric,period_ns,1
-turmeric,power_mw,149.254
-turmeric,setup_slack_ns,-0.071301
-turmeric,synth_cells,99313
-turmeric,timed_endpoints,55956
-turmeric,wire_length_um,794814
+turmeric,power_mw,116.415
+turmeric,setup_slack_ns,0.012503
+turmeric,synth_cells,101428
+turmeric,timed_endpoints,55976
+turmeric,wire_length_um,746807

@@ -12,27 +12,32 @@ flat block, `turmeric`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 ![routed turmeric](doc/images/final.png)
 
-The picture is the routed layout of the closing `make signoff` (runs/,
-signoff_closing), with the M8 and M9 straps left out: macros in light green
+The picture is the routed layout of run 19 (runs/, cts_port_registers),
+with the M8 and M9 straps left out: macros in light green
 with their names, signal wiring on M2 to M7, the transmit bus as the column
 in the east third, pins at the edges.
 
-The design is **not signed off**. The closing run took a clean clone of
-commit 77cc5a9 from RTL to GDS, wrote the hand-off views and ran the full
-`signoff` run on the routed layout in both modes at every corner: 22 checks
-pass, with the IR drop, DRC, half-load power and output budgets now met,
-and slack, clocks, electrical and record still fail (every miss stands in
-`signoff/pending`). The RTL changed once after its freeze at 4786bff, for
+The design is **not signed off**. The newest layout, run 19, came from the
+flow of commit acc124e, run in a working copy with its own build folder,
+followed by `signoff run --record`, the hand-off views and the project's own
+checks, each started by hand rather than by one `make signoff` from a clean
+clone. Its `signoff` run passes 24 checks, setup, port skew, IR drop, DRC
+and power among them, and fails on three: hold at FF (-6.0 ps on 2
+endpoints), clock slew at TT (67.65 ps on 2 pins) and pin slew at SS
+(384 ps on 40 pins of one net). Every miss stands in `signoff/pending`. The
+layout of release 1.0 is the earlier closing run's (runs/, signoff_closing).
+The RTL changed once after its freeze at 4786bff, for
 half-load power (runs/, power_half_rtl). The routed ECO stage (`make eco`)
-is scripted but costs a full detailed route and was not part of the closing
-run (runs/, eco_first).
+is scripted but costs a full detailed route and was run on neither layout
+(runs/, eco_first).
 
 ## Targets and results
 
-Figures come from the closing `make signoff` run (clean clone of commit
-77cc5a9, eight threads, 184 minutes; runs/, signoff_closing). Later commits
-change documents, run records, the pending list and two check scripts, not
-the design or the flow. Timing, power and IR drop rest on the abstract SRAM
+Figures come from run 19 (commit acc124e's flow in a working copy, eight
+threads, 147 minutes to GDS, then `signoff run --record`, `make handoff`,
+`make own-checks`, `make scan-shift` and `make reset-x` on that layout;
+runs/, cts_port_registers). Later commits change documents, run records and
+the pending list, not the design or the flow. Timing, power and IR drop rest on the abstract SRAM
 views (typical timing only, derated by 10%; power as the specification
 states it), so those figures are estimates.
 
@@ -41,15 +46,15 @@ states it), so those figures are estimates.
 | throughput | at least 14 decisions a cycle, 0.875 per sub-decoder | 14.000 (16 sub-decoders) | `signoff` bench, goals |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass | `signoff` |
 | equivalence, gate-level bench | final netlist equals synthesis and RTL | pass | `signoff` equiv, rtl, gatesim |
-| outline | 2:1, long edges north and south, 54% at start, die at most 39,726 um2 | die 279.72 x 142.02 um (39,726 um2); 54.74% at floorplan, 58.77% routed | `make check-utilization`, `signoff` goals |
-| setup at SS, 1.0 GHz | 0 ps | **-31.0 ps** (3 endpoints, bus bridge read path); `tx_out` budgets met | `signoff` slack |
-| hold at FF, and shift hold | 0 ps | **-2.8 ps** at FF (1 endpoint, `scan_in[14]`), in both modes; shift at SS met | `signoff` slack |
-| port register skew | 30 ps of the mean | **76.3 ps** at SS | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
-| clock slew at TT | 60 ps | **120 ps** on 2 sub-decoder flops | `signoff` clocks |
-| pin slew | Liberty's 320 ps | **442 ps** on 75 pins of one repair net | `signoff` electrical |
-| static IR drop | 3% per rail | 1.38% | `signoff` ir |
+| outline | 2:1, long edges north and south, 54% at start, die at most 39,726 um2 | die 279.72 x 142.02 um (39,726 um2); 54.74% at floorplan, 59% in the flow's final report | `make check-utilization`, `signoff` goals |
+| setup at SS, 1.0 GHz | 0 ps | 12.5 ps; `tx_out` budgets met | `signoff` slack |
+| hold at FF, and shift hold | 0 ps | **-6.0 ps** at FF (2 endpoints from `scan_in[14]`), in both modes; SS and TT met | `signoff` slack |
+| port register skew | 30 ps of the mean | **31.1 ps** at the worst corner (within `signoff`'s 50 ps) | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
+| clock slew at TT | 60 ps | **67.65 ps** on 2 flops of one gated leaf | `signoff` clocks |
+| pin slew | Liberty's 320 ps | **384 ps** at SS on 40 pins of one net | `signoff` electrical |
+| static IR drop | 3% per rail | 1.37% | `signoff` ir |
 | DRC, LVS | kit deck, no class beyond a stock block's; LVS clean | clean; LVS pass | `signoff` drc, lvs |
-| SLVT share | at most 25% of cells | 16.54% of logic cells | `make check-slvt` |
+| SLVT share | at most 25% of cells | 16.87% of logic cells | `make check-slvt` |
 | flops behind clock gates | at least 92% outside the pass-through | 99.91% | `make check-gating` |
 | idle power | at most 16% of full load | 8.40% | `make check-power` |
 | half-load power | at most 65% of full load | 62.28% | `make check-power` |
@@ -57,7 +62,7 @@ states it), so those figures are estimates.
 | four-state reset | no unknown control output after reset | pass | `make reset-x` |
 | hand-off views | every view read back | pass | `make handoff` |
 
-Power on the sustained window was 117.5 mW, of which 47.2 mW are the
+Power on the sustained window was 116.4 mW, of which 47.2 mW are the
 memories' stated estimates (runs/, power_reports has the first layout's
 table by unit).
 
@@ -69,8 +74,9 @@ signoff` and `make handoff` of that commit were run from a clean clone, and
 release bars allow nothing open. The release is **not signed off**. Open
 items, each with its figure: setup -31.0 ps at SS, hold -2.8 ps at FF (both
 modes), port skew 76.3 ps (50 ps in `signoff`, 30 ps in the specification),
-clock slew 120 ps at TT, pin slew 442 ps on 75 pins, and the record check of
-`signoff` until a record run of this layout is committed.
+clock slew 120 ps at TT, pin slew 442 ps on 75 pins. The later layout of
+run 19 is not released; `runs/signoff.csv` now holds that run's record, so
+the record check compares against run 19, not the release.
 
 ## Tools
 
