@@ -146,3 +146,18 @@ What is left, and why
   between x = 91 and 199 um. The branch-net step moves flops off nets that
   drive leaf buffers; it does not split a leaf whose flops lie far apart.
 - Port skew against the specification's 30 ps: 31.1 ps at the worst corner.
+
+The project's own checks on run 19 (``make own-checks``, ``make
+scan-shift``, ``make reset-x`` in the same working copy):
+
+.. code-block:: text
+
+   gating share: 99.91% of 12675 flip-flops outside the pass-through, limit at least 92.0% PASS
+   slvt share: 19493 of 115515 logic cells, 16.87%, limit at most 25.0% PASS
+   utilization at floorplan: 54.74%, limit 54.0% within 1.0 points PASS
+   chain balance: 16 chains of 825 to 826 flops, max/min 1.001, limit at most 1.10 PASS
+   power ratios: idle 8.00% (limit at most 16%), half 62.13% (limit at most 65%) of full load PASS
+   port skew: 31.1 ps from the mean arrival, limit at most 30 ps FAIL
+   SCAN_SHIFT PASS
+   RESET_X PASS
+   check_handoff: pass

@@ -56,8 +56,8 @@ states it), so those figures are estimates.
 | DRC, LVS | kit deck, no class beyond a stock block's; LVS clean | clean; LVS pass | `signoff` drc, lvs |
 | SLVT share | at most 25% of cells | 16.87% of logic cells | `make check-slvt` |
 | flops behind clock gates | at least 92% outside the pass-through | 99.91% | `make check-gating` |
-| idle power | at most 16% of full load | 8.40% | `make check-power` |
-| half-load power | at most 65% of full load | 62.28% | `make check-power` |
+| idle power | at most 16% of full load | 8.00% | `make check-power` |
+| half-load power | at most 65% of full load | 62.13% | `make check-power` |
 | scan | 16 chains within 10%, shifted in simulation | 16 chains of 825 or 826 (1.001); all 16 shift in the routed netlist | `make check-chains`, `make scan-shift` |
 | four-state reset | no unknown control output after reset | pass | `make reset-x` |
 | hand-off views | every view read back | pass | `make handoff` |
