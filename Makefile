@@ -64,14 +64,16 @@ check-function: macro-views
 
 check-flow: place-check
 
-# the whole level from a clean checkout: layout to GDS, hand-off views, the
-# full sign-off run and the project's own checks; every step runs even after
-# a failure so that the run shows all misses, and the time goes to the log
+# the whole level from a clean checkout: layout to GDS, the routed repair,
+# hand-off views, the full sign-off run and the project's own checks; every
+# step runs even after a failure so that the run shows all misses, and the
+# time goes to the log
 RELEASE_CORES ?= 8
 signoff: macro-views
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory finish FLOW_CORES=$(RELEASE_CORES) >$(BUILD)/logs/finish.log 2>&1 || { echo "flow failed, see $(BUILD)/logs/finish.log"; status=1; }; \
+	$(MAKE) --no-print-directory eco FLOW_CORES=$(RELEASE_CORES) >$(BUILD)/logs/eco.log 2>&1 || { echo "routed repair failed, see $(BUILD)/logs/eco.log"; status=1; }; \
 	$(MAKE) --no-print-directory handoff >$(BUILD)/logs/handoff.log 2>&1 || { echo "hand-off views failed"; status=1; }; \
 	signoff run signoff/turmeric.toml --out $(BUILD)/signoff/turmeric -j $(RELEASE_CORES) >$(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/logs/signoff.log; \

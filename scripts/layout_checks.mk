@@ -1,7 +1,8 @@
 PYTHON ?= python3
-CHECK_RESULTS ?= build/flow/results/asap7/turmeric/base
+BASE_RESULTS ?= build/flow/results/asap7/turmeric/base
+CHECK_RESULTS ?= build/flow/results/asap7/turmeric/eco
 CHECK_DATABASE ?= $(CHECK_RESULTS)/6_final.odb
-CHECK_FLOORPLAN ?= $(CHECK_RESULTS)/2_1_floorplan.odb
+CHECK_FLOORPLAN ?= $(BASE_RESULTS)/2_1_floorplan.odb
 CHECK_OUT ?= build/checks
 CHECK_OPENROAD = CHECK_DATABASE=$(CHECK_DATABASE) openroad -no_init -no_splash -exit
 POWER_RUNS = workload idle half
@@ -66,9 +67,9 @@ ESTIMATE_OUT ?= $(CHECK_OUT)/estimate
 power-estimate: macro-views
 	@for run in $(POWER_RUNS); do \
 	  rm -rf $(ESTIMATE_OUT)/$$run; \
-	  signoff run signoff/turmeric.toml --only power -D load=$$run -D stage=$(ESTIMATE_STAGE) \
-	    -D results=$(patsubst %/,%,$(dir $(CHECK_RESULTS))) --out $(ESTIMATE_OUT)/$$run -j 4 >/dev/null 2>&1 || true; \
-	  POWER_DATABASE=$(CHECK_RESULTS)/$(ESTIMATE_STAGE).odb \
+	  signoff run signoff/turmeric.toml --only power -D load=$$run -D stage=$(ESTIMATE_STAGE) -D variant=base \
+	    -D results=$(patsubst %/,%,$(dir $(BASE_RESULTS))) --out $(ESTIMATE_OUT)/$$run -j 4 >/dev/null 2>&1 || true; \
+	  POWER_DATABASE=$(BASE_RESULTS)/$(ESTIMATE_STAGE).odb \
 	  POWER_ACTIVITY=$(ESTIMATE_OUT)/$$run/activity/activity.tcl \
 	  POWER_OUT=$(ESTIMATE_OUT)/$$run.txt FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -no_splash -exit scripts/power_estimate.tcl | grep '^power estimate' || exit 1; \

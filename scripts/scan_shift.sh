@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-netlist=${SCAN_NETLIST:-build/flow/results/asap7/turmeric/base/6_final.v}
+netlist=${SCAN_NETLIST:-build/flow/results/asap7/turmeric/eco/6_final.v}
 work=${SCAN_WORK:-build/scan_sim/shift}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 time_limit=${SCAN_TIME_LIMIT:-1800}

@@ -45,8 +45,8 @@ to_ns = "steady_end_ns"
 # the bench run that gives the activity; the power ratios also run idle and half
 [vars]
 load = "workload"
-# base is the released layout; eco, the routed repair, has not yet routed clean
-variant = "base"
+# eco is the routed repair of the base layout, and the final one
+variant = "eco"
 # the final database; an earlier one serves power estimates before routing
 stage = "6_final"
 # the flow's results folder; a trial run elsewhere gives its own
