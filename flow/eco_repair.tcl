@@ -286,29 +286,31 @@ dict for {name net} $touched {
 puts "eco: $changed cells new, moved or resized, [dict size $touched] nets routed again"
 global_route -end_incremental
 
-# every touched net has a global route before the router starts
+# every net has a global route before the router starts
 set unrouted 0
-dict for {name net} $touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
     incr unrouted
   }
 }
 if {$unrouted > 0} {
-  error "eco: $unrouted touched nets have no global route"
+  error "eco: $unrouted nets have no global route"
 }
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 
-# the router takes up every net that has a guide, and the routed database
-# still holds the guides of the first global route (with them, track
-# assignment covered all 1.05 million guides), so only touched nets keep theirs
-set cleared 0
+# the detailed router does not take up a routed block where it stands: with
+# the old wires kept, its first pass counted 1.5 million markers with every
+# guide kept and 1.6 million with only the touched nets' guides. Every signal
+# wire is removed, and the block is routed anew from the guides, the first
+# global route's for unchanged nets
+set removed 0
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr cleared
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
   }
 }
-puts "eco: guides cleared on $cleared unchanged nets"
+puts "eco: wires removed from $removed nets"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
