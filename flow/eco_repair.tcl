@@ -4,6 +4,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 source $::env(TURMERIC_HOME)/flow/clock_procs.tcl
 
+# the flow's stages each set the dont-use list themselves; without it the
+# first routed repair put two HB1xp67 on a clock-gate enable (-37 ps)
+set_dont_use $::env(DONT_USE_CELLS)
+
 set ::clock_tree_built 1
 source $::env(TURMERIC_SDC)
 
@@ -227,9 +231,11 @@ dict for {name inst} $port_registers {
 }
 puts "eco: $splits clock leaves split, $port_moves port registers moved"
 
-# data slew and hold with margins that the routed parasitics no longer eat
+# data slew and hold with margins that the routed parasitics no longer eat.
+# Routing the block anew moved hold by up to 8 ps, so the hold margin is 10 ps
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -hold -hold_margin 6 -verbose
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 # only new and resized cells move; the others are locked while they are
 # legalized, so that no routed wire of an unchanged net loses its pins
