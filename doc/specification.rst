@@ -637,3 +637,28 @@ the delay buffers left without a load are removed. The constraints are then
 read again, since the mean has moved. Registers that share a branch with
 the port registers move with them, and timing repair follows.
 
+
+Routed repair
+~~~~~~~~~~~~~
+
+Routing takes up part of the hold and slew margins that the estimates
+leave, so the routed database is repaired once more before fill, against
+parasitics extracted with the platform's rules and read at SS and FF:
+
+- A leaf whose flops see more than 60 ps of clock slew at SS (about 55 ps at
+  TT, against sign-off's 60 ps there) gives the flops within 20 um of its
+  farthest one, if that lies over 30 um from the leaf buffer, a copy of the
+  leaf buffer beside them, driven from the same net.
+- A port register more than 29 ps from the mean arrival at SS moves to the
+  leaf, or the parent net of a leaf, of its own clock gate within 30 um
+  whose arrival lies nearest the mean.
+- Slew and capacitance are repaired with a 10% margin, setup with 5 ps, and
+  hold with 10 ps at both corners without breaking setup. The repair uses
+  the flow's dont-use list, as every other stage does.
+
+Cells that the repair did not add or resize stay where they are while the
+new ones are legalized. Every signal wire is then removed, and the flow's
+detailed routing step routes the block anew from the global route, which
+keeps the first route's guides for unchanged nets and routes the touched
+ones incrementally. Given the old wires to keep, the detailed router's first
+pass counted 1.6 million markers.

@@ -1,5 +1,5 @@
 # timing and slew repair on the routed database before fill, with extracted
-# parasitics, followed by detailed routing of the changed nets
+# parasitics; the flow's own detailed routing takes it from there
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 source $::env(TURMERIC_HOME)/flow/clock_procs.tcl
@@ -307,8 +307,10 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 # the detailed router does not take up a routed block where it stands: with
 # the old wires kept, its first pass counted 1.5 million markers with every
 # guide kept and 1.6 million with only the touched nets' guides. Every signal
-# wire is removed, and the block is routed anew from the guides, the first
-# global route's for unchanged nets
+# wire is removed, and the flow's detailed routing routes the block anew from
+# the guides, the first global route's for unchanged nets. A layout routed
+# inside this session instead missed 10 M2 shapes in its GDS, which the flow's
+# own routing has not
 set removed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -318,20 +320,3 @@ foreach net [$block getNets] {
 }
 puts "eco: wires removed from $removed nets"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  error "eco: $violations routing violations remain"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-extract_both_corners eco_end
-report_eco "repaired database"
-report_clock_skew
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -43,9 +43,20 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
 19    acc124e, port registers,   routed       12.5      0         -6.0   0         0     15,292     cts_port_registers,
       fanout 24, working copy,                                                                       congestion_layers
       8 threads
+20    run 19 rebuilt by a clean  ECO route    -37.05    -37.05    -2.1   0         fail  15,298     eco_routed
+      clone of 074a87a, ECO of
+      701a2d2, 8 threads
+21    run 19, ECO of b78f790,    ECO repair   -         -         -      -         -     -          eco_routed
+      flow routing, unfinished
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
-Run 19 is the newest layout: commit acc124e's flow (``make macro-views
+Run 20 is the routed repair (``make eco``) of run 19's database, which a
+clean clone of commit 074a87a rebuilt at eight threads byte for byte
+(``5_2_route.odb`` and ``4_cts.odb`` have the same checksums). Its repair
+was routed inside its own session, and its routing, DRC and LVS fail. Run 21
+is the corrected stage on the same start point, whose detailed routing had
+not finished when the table was last written. Run 19 is the newest layout
+that routed clean: commit acc124e's flow (``make macro-views
 finish``) in a working copy with its own build folder, then ``signoff run
 --record``, ``make handoff``, the own checks, the scan shift and the
 four-state reset check, each run by hand in that copy rather than by one

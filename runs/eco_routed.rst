@@ -1,0 +1,159 @@
+Routed repair of run 19
+=======================
+
+What run 19 left
+----------------
+
+Sign-off of run 19 (the flow of commit acc124e) failed on three checks, and
+the project's port-skew check missed its 30 ps by 1.1 ps:
+
+.. code-block:: text
+
+   hold/func/FF: -0.006039 ns (at least 0), scan_in[14] to passthrough.tx_out[240]$_DFF_P_/SI; 2 of 27581 endpoints miss
+   slew/func/TT: 67.65 ps (at most 60), backend.history.history_free[1]$_SDFF_PP1_/CLK; 2 of 13209 pins over
+   slew/func/SS: 40 pins over; worst place15454/A 0.3839 ns (at most 0.32)
+   port_skew/func/SS/core_clk: 0.031143 ns (at most 0.05), backend.subdecoder[11].unit.path_metrics[37]$_DFFE_PP_/CLK at 0.4024, mean 0.3712
+
+Extracted with the platform's rules and read at SS and FF, the routed
+database showed each of them again, which made it a case for a repair on the
+routed database rather than another run of the flow:
+
+- The two clock-slew pins (``backend.history.end_parity`` and
+  ``history_free[1]``, 74.7 ps at SS) lie at x = 92 to 94 um on a leaf of
+  ``backend.history.end_gate`` whose BUFx12 stands at (172.4, 76.0) and
+  whose other five flops lie near x = 190 to 200 um. No other leaf of that
+  gate lies near them.
+- The 40 slew pins are on six nets, each driven by the QN of a
+  ``frontend.adaptation.working_table`` flop (SDFHx1, 320 to 384 ps at SS)
+  to about seven loads. Scan flops are not resized by the flow, and at
+  global route the estimate lay under the limit.
+- The late port register is the last flop of scan chain 15, which drives
+  ``scan_out[15]``. Every leaf of its clock gate
+  (``backend.subdecoder[11].unit.clock_gate``) arrives 424 to 432 ps at SS
+  in the flow's timing, against a mean of 396.8 ps.
+- Hold at FF was -9.1 ps in the flow's extraction (-6.0 ps in sign-off's),
+  and 27 endpoints had less than 5 ps.
+
+The repair
+----------
+
+``make eco`` copies the routed base database before fill into the ``eco``
+variant and runs ``flow/eco_repair.tcl``, then the flow's fill and finish
+steps. On the database of run 19 (identical, byte for byte, to the one that
+a clean clone of commit 074a87a rebuilt at eight threads), it reported:
+
+.. code-block:: text
+
+   eco: 2 far sinks of clknet_3_2__leaf_backend.history.end_gate.clk_regs (74.7 ps) moved to clock_split_0
+   eco: 785 port registers, mean arrival 396.8 ps at the slow corner
+   eco: port register backend.subdecoder\[11\].unit.path_metrics\[37\]$_DFFE_PP_ at +32.3 ps of the mean, best net clknet_leaf_44_backend.subdecoder\[11\].unit.clock_gate.gated_clk at +27.7
+   [INFO RSZ-0034] Found 17 slew violations.
+   [INFO RSZ-0038] Inserted 23 buffers in 15 nets.
+   [INFO RSZ-0039] Resized 7 instances.
+   [INFO RSZ-0046] Found 39 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 39 hold buffers.
+   eco: 70 cells new, moved or resized, 148 nets routed again
+
+The port-register count (785) equals sign-off's count of port registers on
+``core_clk``. A first version of the step counted every flop reached from a
+port through any logic, 3,317 of them, and moved 168; the next, with a
+27 ps bar, moved 59 pass-through flops that sign-off already had within
+28.3 ps, onto three leaves. Both were stopped, and neither was routed.
+
+Routing the repair
+------------------
+
+Three ways of routing the repaired database were tried on it:
+
+============================================= ======================================
+router input                                  first pass
+============================================= ======================================
+old wires kept, every net's first guides      1,497,198 markers at 30% (earlier layout,
+                                              eco_first), 38 GB
+old wires kept, guides of the 148 touched     1,633,419 markers at 30%, 42 GB,
+nets only (2,726 guides)                      stopped
+every signal wire removed, first guides for   converged to 0 markers in 17 passes,
+unchanged nets, new ones for touched nets     about 85 minutes, 36 GB
+============================================= ======================================
+
+The detailed router does not keep a routed block's wires as they stand, so
+the stage removes every signal wire and the block is routed anew from the
+guides, which costs a full detailed route.
+
+Run 20: the stage of commit 701a2d2
+-----------------------------------
+
+Run 20 is that stage on run 19's database in a clean clone at eight threads,
+routed inside the repair's own session, then filled and finished by the flow,
+followed by ``signoff run --record`` (into the clone's own record, not the
+committed one), ``make handoff``, the own checks, ``make scan-shift`` and
+``make reset-x``. The repair's own extraction after routing read:
+
+.. code-block:: text
+
+   eco repaired database:
+   worst slack max -37.05
+   worst slack min -2.15
+
+Sign-off ended SIGNOFF FAIL, 21 checks passed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.03705 ns (at least 0), core_reset_sync.stage2$_DFF_P_/QN to backend.subdecoder[4].unit.clock_gate.icg/ENA; 1 of 27642 endpoints miss
+   fail hold/func/FF: -0.002145 ns (at least 0), backend.transpose.line[8].entry[3].value[1]$_DFF_P_/QN to backend.history.data_valid$_SDFF_PP0_/SI; 1 of 27581 endpoints miss
+   fail rules/Min_Area/M2: 26374 in .../routing/violations.txt
+   fail rules/Corner_Spacing/M3: 9368 in .../routing/violations.txt
+   fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS: on M2 at 98.616 6.435 um, ...
+   fail rule/V1.M2.EN.2: 29997 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   fail pending/slew/*: nothing fails under the pending row turmeric:electrical:slew/*: remove the row
+   fail pending/slew/*: nothing fails under the pending row turmeric:clocks:slew/*: remove the row
+   pass slew/func/TT: 44.169 ps (at most 60), backend.reorder.land_first$_SDFF_PP0_/CLK; 0 of 13209 pins over
+   pass port_skew/func/SS/core_clk: 0.030439 ns (at most 0.05), backend.subdecoder[11].unit.path_metrics[37]$_DFFE_PP_/CLK at 0.4021, mean 0.3717
+
+================================ ============================ =============================
+item                             run 19                       run 20 (repaired)
+================================ ============================ =============================
+setup at SS                      +12.5 ps                     **-37.05 ps** (1 endpoint)
+hold at FF, both modes           **-6.0 ps** (2 endpoints)    **-2.1 ps** (1 endpoint)
+pin slew at SS                   **384 ps** on 40 pins        met
+clock slew at TT                 **67.65 ps** on 2 pins       44.2 ps
+port skew (30 ps own check)      **31.1 ps**                  **30.4 ps**
+routing, DRC, LVS                clean                        **fail** (see above)
+IR drop, power                   1.37%, 116.4 mW              1.38%, 116.4 mW
+own checks, scan shift, reset    pass but port skew           pass but port skew
+================================ ============================ =============================
+
+What each result comes from:
+
+- The clock split and the slew repair did what they were meant to: the two
+  far flops' clock slew and all 40 slew pins are gone, so those two pending
+  rows were stale.
+- The setup miss comes from the repair itself. The stage ran without the
+  flow's dont-use list, which every flow stage sets for itself, and the slew
+  repair put two HB1xp67 (88.7 and 118.6 ps at SS) on the long net into a
+  sub-decoder's clock-gate enable. Nothing repaired setup after it.
+- Hold: routing the whole block anew moved hold by up to 8 ps, more than the
+  6 ps margin.
+- The routing, DRC and LVS misses come from running the detailed router inside
+  the repair's session. Its DEF has 312,049 routed segments against
+  2,463,951 in the base layout, and none of the base layout's 198,724 patch
+  rectangles, so the minimum-area and enclosure patches that the flow's own
+  routing step adds are missing. Why the same command behaves differently
+  inside that session was not found.
+- The port-register move took ``path_metrics[37]`` to the leaf whose loads
+  arrived earliest (by 4.6 ps), but the new pin lies 26 um from that leaf's
+  buffer and the leaf's wire grew with it: the register gained 0.7 ps. The
+  estimate should count the wire to the new pin, or the step should pick the
+  parent net of the leaf.
+
+Changes after run 20
+--------------------
+
+The stage now sets the flow's dont-use list, repairs setup with a 5 ps
+margin after the slew repair, repairs hold with 10 ps, and ends with the
+global-routed database, which the flow's own detailed routing, fill and
+finish steps take up, as in the base flow. That repair (run 21, commit
+b78f790's script on run 19's database) inserted 32 slew buffers, found no
+setup violation and inserted 256 hold buffers, for 289 changed cells and
+561 rerouted nets. The flow's detailed routing of its global-routed database
+had not finished when this record was written.

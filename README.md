@@ -17,27 +17,36 @@ with the M8 and M9 straps left out: macros in light green
 with their names, signal wiring on M2 to M7, the transmit bus as the column
 in the east third, pins at the edges.
 
-The design is **not signed off**. The newest layout, run 19, came from the
-flow of commit acc124e, run in a working copy with its own build folder,
-followed by `signoff run --record`, the hand-off views and the project's own
-checks, each started by hand rather than by one `make signoff` from a clean
-clone. Its `signoff` run passes 24 checks, setup, port skew, IR drop, DRC
-and power among them, and fails on three: hold at FF (-6.0 ps on 2
-endpoints), clock slew at TT (67.65 ps on 2 pins) and pin slew at SS
-(384 ps on 40 pins of one net). Every miss stands in `signoff/pending`. The
-layout of release 1.0 is the earlier closing run's (runs/, signoff_closing).
-The RTL changed once after its freeze at 4786bff, for
-half-load power (runs/, power_half_rtl). The routed ECO stage (`make eco`)
-is scripted but costs a full detailed route and was run on neither layout
-(runs/, eco_first).
+The design is **not signed off**. The newest layout that routed clean is
+run 19, from the flow of commit acc124e, run in a working copy with its own
+build folder, followed by `signoff run --record`, the hand-off views and the
+project's own checks, each started by hand. A clean clone of commit 074a87a
+later rebuilt the same database byte for byte. Its `signoff` run passes 24
+checks, setup, port skew, IR drop, DRC and power among them, and fails on
+three: hold at FF (-6.0 ps on 2 endpoints), clock slew at TT (67.65 ps on 2
+pins) and pin slew at SS (384 ps on 40 pins of one net).
+
+`make signoff` now includes the routed repair (`make eco`), and sign-off,
+hand-off and the own checks read its `eco` variant. Its first full run (run
+20, runs/, eco_routed) removed the clock-slew and pin-slew misses, but it ran
+without the flow's dont-use list (setup -37.05 ps at one clock-gate enable),
+its 6 ps hold margin fell short (-2.1 ps at FF), and the router, run inside
+the repair's own session, left the block without its minimum-area patches,
+so routing, DRC and LVS fail. The committed stage corrects all three and
+hands the block to the flow's own detailed routing, and that version had not
+finished its run when this was written. `signoff/pending` lists run 20's
+misses with their causes. The layout of release 1.0 is the earlier closing
+run's (runs/, signoff_closing). The RTL changed once after its freeze at
+4786bff, for half-load power (runs/, power_half_rtl).
 
 ## Targets and results
 
 Figures come from run 19 (commit acc124e's flow in a working copy, eight
 threads, 147 minutes to GDS, then `signoff run --record`, `make handoff`,
 `make own-checks`, `make scan-shift` and `make reset-x` on that layout;
-runs/, cts_port_registers). Later commits change documents, run records and
-the pending list, not the design or the flow. Timing, power and IR drop rest on the abstract SRAM
+runs/, cts_port_registers). Later commits add the routed repair to the
+flow, whose first run is compared with this one in runs/, eco_routed, and
+leave the design as it was. Timing, power and IR drop rest on the abstract SRAM
 views (typical timing only, derated by 10%; power as the specification
 states it), so those figures are estimates.
 
@@ -108,13 +117,13 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 | `make synth`, `make floorplan`, `make place` | the flow stages, in `build/flow` |
 | `make place-check` | placed checks, floorplan and scan targets, `signoff --early` |
 | `make cts`, `make grt`, `make route`, `make finish` | the later flow stages, to GDS |
-| `make eco` | timing repair on the routed database before fill, only new and resized cells moved, their nets rerouted and finished as the `eco` variant (a full detailed route, not run on the closing layout) |
+| `make eco` | repair of the routed database before fill (far clock sinks, port registers, slew, setup and hold against extracted parasitics), only new and resized cells moved, then the block routed anew and finished as the `eco` variant, the final layout (about two hours at eight threads) |
 | `make power-estimate` | idle and half-load ratios on a placed or clock-tree database, before routing |
 | `make congestion-layers`, `make congestion-image` | wire demand by layer at the transmit column, and the global-route congestion picture |
 | `make handoff` | GDS, netlist, LEF, SS and FF Liberty, SPEF and SDC in `build/handoff`, with their check |
 | `make own-checks` | gating share, SLVT share, utilization, chain balance, idle and half-load power ratios, port skew against 30 ps |
 | `make scan-shift` | shifts a pattern through all 16 chains of the final netlist |
-| `make signoff` | the whole level from a clean checkout: flow, hand-off views, `signoff run`, own checks, scan shift and reset check (about three hours with eight threads) |
+| `make signoff` | the whole level from a clean checkout: flow, routed repair, hand-off views, `signoff run`, own checks, scan shift and reset check (five to six hours with eight threads) |
 
 `build/` is a scratch folder and may be a link to a cache. Everything in it
 is rebuilt from the committed files.
