@@ -125,111 +125,14 @@ foreach net [$block getNets] {
 }
 global_connect
 
-# port registers far from the mean arrival
-# the port budgets count from the mean clock arrival of all the registers,
-# and the specification keeps port registers within 30 ps of it. A port
-# register beyond 29 ps moves to the leaf, or the parent net of a leaf, of
-# its own clock gate within 30 um whose arrival lies nearest the mean
-set port_limit 29.0
-set reach [expr {30 * $dbu}]
-set arrivals {}
-set core_clock_pins [dict create]
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  lappend arrivals [get_property $pin arrival_max_rise]
-  dict set core_clock_pins [get_full_name $pin] 1
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-# registers at the end of a path from a data input, or at the start of one
-# to an output; scan_en and test_mode are held by case analysis in function
-set data_ports {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {core_clk fabric_clk scan_en test_mode}} {
-    lappend data_ports $port
-  }
-}
-set port_registers [dict create]
-foreach pin [concat [get_fanout -from $data_ports -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
-  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst $cell]
-  if {[$inst findITerm CLK] eq "NULL"} {
-    continue
-  }
-  if {[dict exists $core_clock_pins [get_full_name [sta_pin [$inst findITerm CLK]]]]} {
-    dict set port_registers [$inst getName] $inst
-  }
-}
-puts [format "eco: %d port registers, mean arrival %.1f ps at the slow corner" [dict size $port_registers] $mean]
-
-set leaves_by_source [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![drives_flops $net]} {
-    continue
-  }
-  set driver [tree_driver $net]
-  if {$driver ne "" && [is_tree_buffer [$driver getInst]]} {
-    dict lappend leaves_by_source [gating_source $net] $net
-  }
-}
-
-proc mean_load_arrival {net} {
-  set sum 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set sum [expr {$sum + [clock_arrival $iterm]}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : 1e9}]
-}
-
-set port_moves 0
-dict for {name inst} $port_registers {
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set arrival [clock_arrival $clock_pin]
-  if {abs($arrival - $mean) <= $port_limit} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set best $net
-  set best_error [expr {abs($arrival - $mean)}]
-  set source [gating_source $net]
-  foreach leaf [dict get $leaves_by_source $source] {
-    set driver [[tree_driver $leaf] getInst]
-    set parent [[$driver findITerm A] getNet]
-    foreach candidate [list $leaf $parent] {
-      set candidate_driver [tree_driver $candidate]
-      if {$candidate_driver eq ""} {
-        continue
-      }
-      lassign [[$candidate_driver getInst] getLocation] cx cy
-      if {abs($cx - $x) + abs($cy - $y) > $reach} {
-        continue
-      }
-      set error [expr {abs([mean_load_arrival $candidate] - $mean)}]
-      if {$error < $best_error} {
-        set best $candidate
-        set best_error $error
-      }
-    }
-  }
-  puts [format "eco: port register %s at %+.1f ps of the mean, best net %s at %+.1f" \
-    $name [expr {$arrival - $mean}] [$best getName] $best_error]
-  if {$best ne $net} {
-    lappend moved_pins $net $best
-    $clock_pin disconnect
-    $clock_pin connect $best
-    incr port_moves
-  }
-}
-puts "eco: $splits clock leaves split, $port_moves port registers moved"
+# port registers far from the mean arrival: those beyond 29 ps move to the
+# net of their own gate's subtree that brings them within 25 ps with the
+# smallest shift (flow/port_registers.tcl), judged by the arrival at the
+# candidate's pin nearest the register plus 0.15 ps a micron of new wire,
+# the shortfall that run 20's move showed over 26 um
+source $::env(TURMERIC_HOME)/flow/port_registers.tcl
+lappend moved_pins {*}[move_port_registers $block 29.0 25.0 30 0.15]
+puts "eco: $splits clock leaves split"
 
 # data slew and hold with margins that the routed parasitics no longer eat.
 # Routing the block anew moved hold by up to 8 ps, so the hold margin is 10 ps
