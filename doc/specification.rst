@@ -649,9 +649,14 @@ parasitics extracted with the platform's rules and read at SS and FF:
   TT, against sign-off's 60 ps there) gives the flops within 20 um of its
   farthest one, if that lies over 30 um from the leaf buffer, a copy of the
   leaf buffer beside them, driven from the same net.
-- A port register more than 29 ps from the mean arrival at SS moves to the
-  leaf, or the parent net of a leaf, of its own clock gate within 30 um
-  whose arrival lies nearest the mean.
+- A port register more than 29 ps from the mean arrival at SS moves to
+  another net of its own clock gate's subtree: a leaf of that gate or a
+  leaf's parent, or a net above its own leaf up to the gate's output. Each
+  candidate is judged by the arrival at its input pin nearest the register,
+  which must lie within 30 um, plus 0.15 ps for each micron between them;
+  of the candidates that bring the register within 25 ps, the one that
+  shifts it least is taken, so that its own paths move as little as
+  possible; where none does, the register stays.
 - Slew and capacitance are repaired with a 10% margin, setup with 5 ps, and
   hold with 10 ps at both corners without breaking setup. The repair uses
   the flow's dont-use list, as every other stage does.

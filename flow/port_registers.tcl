@@ -11,7 +11,7 @@
 # 0.7 ps of a forecast 4.6 ps. Among the candidates that bring the register
 # within the target, the one that shifts it least is taken, so that the
 # register's own setup and hold paths move as little as possible; where none
-# reaches the target, the one nearest the mean.
+# reaches the target, the register stays.
 # Procedures from clock_procs.tcl are used.
 
 # the clock pins of the registers on paths from a data input or to an output,
@@ -148,10 +148,12 @@ proc move_port_registers {block limit_ps target_ps reach_um wire_ps_per_um} {
         set best_estimate $estimate
       }
     }
-    # a move must gain at least 2 ps on the estimate
-    if {$best eq "" || abs($best_estimate - $mean) > $error - 2.0} {
-      puts [format "eco: port register %s at %+.1f ps of the mean stays: no nearer net within %.0f um" \
-        $name [expr {$arrival - $mean}] $reach_um]
+    # a move must bring the register within the target: on a CTS database
+    # the nearest-the-mean fallback took a reset synchronizer from +28.5 to
+    # -26.0 ps, a 54 ps shift of its own paths for 2.5 ps
+    if {$best eq "" || [lindex $best_key 0] != 0} {
+      puts [format "eco: port register %s at %+.1f ps of the mean stays: no net within %.0f um brings it within %.0f ps" \
+        $name [expr {$arrival - $mean}] $reach_um $target_ps]
       set worst_after [expr {max($worst_after, $error)}]
       continue
     }
