@@ -129,9 +129,11 @@ global_connect
 # net of their own gate's subtree that brings them within 25 ps with the
 # smallest shift (flow/port_registers.tcl), judged by the arrival at the
 # candidate's pin nearest the register plus 0.15 ps a micron of new wire,
-# the shortfall that run 20's move showed over 26 um
+# the shortfall that run 20's move showed over 26 um; through a leaf buffer
+# of its own where that pin's slew exceeds 40 ps at SS
 source $::env(TURMERIC_HOME)/flow/port_registers.tcl
-lappend moved_pins {*}[move_port_registers $block 29.0 25.0 30 0.15]
+lappend moved_pins {*}[move_port_registers $block 29.0 25.0 30 0.15 40.0]
+global_connect
 puts "eco: $splits clock leaves split"
 
 # data slew and hold with margins that the routed parasitics no longer eat.
