@@ -62,6 +62,8 @@ In run 19 (runs/, cts_port_registers), with the port-register step and the
 24-load fanout limit, the same box read M4 35.3%, M5 35.3%, M6 15.1% and M7
 3.5%, against 17.7%, 11.6%, 6.5% and 1.2% over the core, with no overflow.
 
-Run 19's global-route congestion picture (``make congestion-image``):
+The global-route congestion picture of run 22's base flow (runs/,
+eco_routed), whose flow stages before the routed repair are run 19's
+(``make congestion-image``):
 
 .. image:: ../doc/images/grt_congestion.png

@@ -156,4 +156,70 @@ finish steps take up, as in the base flow. That repair (run 21, commit
 b78f790's script on run 19's database) inserted 32 slew buffers, found no
 setup violation and inserted 256 hold buffers, for 289 changed cells and
 561 rerouted nets. The flow's detailed routing of its global-routed database
-had not finished when this record was written.
+ended with no violation; the machine that held the run was then replaced,
+before fill, and nothing later of that run exists.
+
+Run 22: make signoff from a clean clone
+---------------------------------------
+
+``make signoff`` ran at eight threads in a clean clone of commit e126736,
+which was fast-forwarded to 0ea5886 during the base flow's global route;
+the two differ only in ``flow/port_registers.tcl`` and the specification,
+which no stage before the routed repair reads. The base flow took 147
+minutes to GDS, as run 19's did, and its repair started from the same
+figures as run 21's:
+
+.. code-block:: text
+
+   eco routed database:
+   worst slack max 12.50
+   worst slack min -9.14
+   eco: 2 far sinks of clknet_3_2__leaf_backend.history.end_gate.clk_regs (74.7 ps) moved to clock_split_0
+   eco: 785 port registers, mean arrival 396.8 ps at the slow corner
+   eco: port register backend.subdecoder\[11\].unit.path_metrics\[37\]$_DFFE_PP_ at +32.3 ps of the mean moves from clknet_leaf_37_backend.subdecoder\[11\].unit.clock_gate.gated_clk to clknet_2_3__leaf_backend.subdecoder\[11\].unit.clock_gate.gated_clk, estimated -6.3
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 256 hold buffers.
+   eco: 289 cells new, moved or resized, 561 nets routed again
+
+The flow's detailed routing of the repaired block took 84 minutes (36.7 GB
+at its peak) and ended with no violation. Sign-off of that layout:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 82.065 ps (at most 60), backend.subdecoder[11].unit.path_metrics[37]$_DFFE_PP_/CLK; 1 of 13209 pins over
+           fail slew/shift/TT: 82.065 ps (at most 60), backend.subdecoder[11].unit.path_metrics[37]$_DFFE_PP_/CLK; 1 of 13209 pins over
+   pass port_skew/func/SS/core_clk: 0.02896 ns (at most 0.05), bridge_reset_sync.stage2$_DFF_P_/CLK at 0.4006, mean 0.3716; 0 of 783 port registers over
+   pass setup/func/SS: 0.013467 ns, core_reset_sync.stage2$_DFF_P_/QN to frontend.adaptation.shadow[149]$_SDFFE_PP1P_/D
+   pass hold/func/FF: 0.00421 ns, backend.history.write_row[2]$_SDFFE_PP0P_/QN to backend.history.trace_row[1]$_SDFFE_PP0P_/SI
+   pass drop/VSS: 1.3704 % (at most 3)
+   PASS  routing, drc, lvs, electrical, slack, ir, power, record
+   SIGNOFF FAIL turmeric (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every miss of run 20 is gone: setup is met by 13.5 ps, hold by 4.2 ps at
+FF in both modes, routing, DRC (0 violations; 43,339 markers lie in 18 rules
+that stock blocks break too, which sign-off does not judge) and LVS pass,
+and the port registers lie within 28.96 ps of the mean. The one miss is of
+the repair's own making: the move put ``path_metrics[37]`` directly on the
+parent net of its gate's leaves, whose loads are leaf buffers and whose
+input pin nearest the register already had 69 ps of slew at SS, and the
+register's clock pin came out at 82 ps at TT. The lock
+check read N/A because the clone stands outside the project's own folder;
+``signoff run --only lock`` in the working checkout passed (2 of 2 items).
+The project's own checks on that layout all passed: gating share 99.91%,
+SLVT share 16.85%, utilization 54.74% at the floorplan, 16 chains of 825 to
+826 flops, power ratios idle 8.00% and half 62.13% of full load, port skew
+29.0 ps against 30, and the scan shift of all 16 chains, the four-state
+reset check and the hand-off check passed. ``make signoff`` took 303
+minutes and ended with exit status 1, for the sign-off verdict.
+
+Changes after run 22
+--------------------
+
+A net whose input pin nearest the register has more than 40 ps of slew at
+SS now takes the register only through a leaf buffer of its own, a copy of
+the net's tree buffer beside the register, whose delay counts as that of
+the fastest tree buffer in the block (23.2 ps at SS on run 22's base). On
+run 22's routed base, read with the same extraction, the step then moves
+``path_metrics[37]`` through a copy of ``clkbuf_leaf_35`` of its gate, with
++17.0 ps forecast (run 23).

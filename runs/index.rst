@@ -46,16 +46,31 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
 20    run 19 rebuilt by a clean  ECO route    -37.05    -37.05    -2.1   0         fail  15,298     eco_routed
       clone of 074a87a, ECO of
       701a2d2, 8 threads
-21    run 19, ECO of b78f790,    ECO repair   -         -         -      -         -     -          eco_routed
-      flow routing, unfinished
+21    run 19, ECO of b78f790,    ECO route    -         -         -      -         -     -          eco_routed
+      flow routing, lost before
+      fill
+22    e126736 (0ea5886 from      ECO route    13.5      0         4.2    0         0     15,314     eco_routed
+      global route), make
+      signoff, clean clone,
+      8 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
+
+Run 22 is ``make signoff`` from a clean clone, routed repair included. It
+fails only on the clock slew of one register that its port-register move
+hung on a leaf's parent net (82 ps at TT against 60); setup, hold, routing,
+DRC, LVS, IR drop, power and port skew (28.96 ps) pass. Its clone was
+fast-forwarded during the base flow's global route by a commit that changed
+only the repair's port-register step and the specification. Its overflow is
+the base flow's global route's (0 on every layer); the repair's incremental
+global route prints no congestion report.
 
 Run 20 is the routed repair (``make eco``) of run 19's database, which a
 clean clone of commit 074a87a rebuilt at eight threads byte for byte
 (``5_2_route.odb`` and ``4_cts.odb`` have the same checksums). Its repair
 was routed inside its own session, and its routing, DRC and LVS fail. Run 21
-is the corrected stage on the same start point, whose detailed routing had
-not finished when the table was last written. Run 19 is the newest layout
+is the corrected stage on the same start point: the flow's detailed routing
+of its repaired database ended with no violation, and the machine that held
+it was replaced before fill, so nothing later of that run exists. Run 19 is the newest layout
 that routed clean: commit acc124e's flow (``make macro-views
 finish``) in a working copy with its own build folder, then ``signoff run
 --record``, ``make handoff``, the own checks, the scan shift and the

@@ -12,43 +12,34 @@ flat block, `turmeric`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 ![routed turmeric](doc/images/final.png)
 
-The picture is the routed layout of run 19 (runs/, cts_port_registers),
-with the M8 and M9 straps left out: macros in light green
-with their names, signal wiring on M2 to M7, the transmit bus as the column
-in the east third, pins at the edges.
+The picture is the routed layout of run 22 (runs/, eco_routed), the
+routed repair of `make signoff` in a clean clone, with the M8 and M9 straps
+left out: macros in light green with their names, signal wiring on M2 to
+M7, the transmit bus as the column east of the middle, pins at the edges.
 
-The design is **not signed off**. The newest layout that routed clean is
-run 19, from the flow of commit acc124e, run in a working copy with its own
-build folder, followed by `signoff run --record`, the hand-off views and the
-project's own checks, each started by hand. A clean clone of commit 074a87a
-later rebuilt the same database byte for byte. Its `signoff` run passes 24
-checks, setup, port skew, IR drop, DRC and power among them, and fails on
-three: hold at FF (-6.0 ps on 2 endpoints), clock slew at TT (67.65 ps on 2
-pins) and pin slew at SS (384 ps on 40 pins of one net).
-
-`make signoff` now includes the routed repair (`make eco`), and sign-off,
-hand-off and the own checks read its `eco` variant. Its first full run (run
-20, runs/, eco_routed) removed the clock-slew and pin-slew misses, but it ran
-without the flow's dont-use list (setup -37.05 ps at one clock-gate enable),
-its 6 ps hold margin fell short (-2.1 ps at FF), and the router, run inside
-the repair's own session, left the block without its minimum-area patches,
-so routing, DRC and LVS fail. The committed stage corrects all three and
-hands the block to the flow's own detailed routing, and that version had not
-finished its run when this was written. `signoff/pending` lists run 20's
-misses with their causes. The layout of release 1.0 is the earlier closing
+The design is **not signed off**. Run 22, `make signoff` at eight threads in
+a clean clone of commit e126736 (fast-forwarded to 0ea5886 during the base
+flow's global route, a change of the routed repair's port-register step
+and of the specification only), ended SIGNOFF FAIL on one check: the clock
+slew at TT of one register, 82.065 ps against 60, which the repair's own
+port-register move caused by hanging that register on a leaf's parent net.
+Its other 27 checks pass, setup, hold, routing, DRC, LVS, IR drop and power
+among them, and so do all of the project's own checks, port skew (29.0 ps
+against 30), scan shift, the four-state reset check and the hand-off check.
+The committed stage gives such a move a leaf buffer of its own; its run
+(run 23) had not ended when this was written. `signoff/pending` lists run
+22's miss with its cause. The layout of release 1.0 is the earlier closing
 run's (runs/, signoff_closing). The RTL changed once after its freeze at
 4786bff, for half-load power (runs/, power_half_rtl).
 
 ## Targets and results
 
-Figures come from run 19 (commit acc124e's flow in a working copy, eight
-threads, 147 minutes to GDS, then `signoff run --record`, `make handoff`,
-`make own-checks`, `make scan-shift` and `make reset-x` on that layout;
-runs/, cts_port_registers). Later commits add the routed repair to the
-flow, whose first run is compared with this one in runs/, eco_routed, and
-leave the design as it was. Timing, power and IR drop rest on the abstract SRAM
-views (typical timing only, derated by 10%; power as the specification
-states it), so those figures are estimates.
+Figures come from run 22 (`make signoff` in a clean clone of commit
+e126736, fast-forwarded to 0ea5886 during the base flow; eight threads, 147
+minutes to GDS and 97 more for the routed repair; runs/, eco_routed). Timing,
+power and IR drop rest on the abstract SRAM views (typical timing only,
+derated by 10%; power as the specification states it), so those figures are
+estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -56,14 +47,14 @@ states it), so those figures are estimates.
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass | `signoff` |
 | equivalence, gate-level bench | final netlist equals synthesis and RTL | pass | `signoff` equiv, rtl, gatesim |
 | outline | 2:1, long edges north and south, 54% at start, die at most 39,726 um2 | die 279.72 x 142.02 um (39,726 um2); 54.74% at floorplan, 59% in the flow's final report | `make check-utilization`, `signoff` goals |
-| setup at SS, 1.0 GHz | 0 ps | 12.5 ps; `tx_out` budgets met | `signoff` slack |
-| hold at FF, and shift hold | 0 ps | **-6.0 ps** at FF (2 endpoints from `scan_in[14]`), in both modes; SS and TT met | `signoff` slack |
-| port register skew | 30 ps of the mean | **31.1 ps** at the worst corner (within `signoff`'s 50 ps) | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
-| clock slew at TT | 60 ps | **67.65 ps** on 2 flops of one gated leaf | `signoff` clocks |
-| pin slew | Liberty's 320 ps | **384 ps** at SS on 40 pins of one net | `signoff` electrical |
+| setup at SS, 1.0 GHz | 0 ps | 13.5 ps; `tx_out` budgets met | `signoff` slack |
+| hold at FF, and shift hold | 0 ps | 4.2 ps at FF in both modes; SS 19.0 ps, TT 13.3 ps | `signoff` slack |
+| port register skew | 30 ps of the mean | 29.0 ps at SS, the worst corner (`signoff` holds 50 ps) | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
+| clock slew at TT | 60 ps | **82.065 ps** on 1 flop, moved by the routed repair | `signoff` clocks |
+| pin slew | Liberty's 320 ps | 288 ps at SS | `signoff` electrical |
 | static IR drop | 3% per rail | 1.37% | `signoff` ir |
 | DRC, LVS | kit deck, no class beyond a stock block's; LVS clean | clean; LVS pass | `signoff` drc, lvs |
-| SLVT share | at most 25% of cells | 16.87% of logic cells | `make check-slvt` |
+| SLVT share | at most 25% of cells | 16.85% of logic cells | `make check-slvt` |
 | flops behind clock gates | at least 92% outside the pass-through | 99.91% | `make check-gating` |
 | idle power | at most 16% of full load | 8.00% | `make check-power` |
 | half-load power | at most 65% of full load | 62.13% | `make check-power` |
@@ -71,7 +62,7 @@ states it), so those figures are estimates.
 | four-state reset | no unknown control output after reset | pass | `make reset-x` |
 | hand-off views | every view read back | pass | `make handoff` |
 
-Power on the sustained window was 116.4 mW, of which 47.2 mW are the
+Power on the sustained window was 116.5 mW, of which 47.2 mW are the
 memories' stated estimates (runs/, power_reports has the first layout's
 table by unit).
 
