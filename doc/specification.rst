@@ -656,7 +656,12 @@ parasitics extracted with the platform's rules and read at SS and FF:
   which must lie within 30 um, plus 0.15 ps for each micron between them;
   of the candidates that bring the register within 25 ps, the one that
   shifts it least is taken, so that its own paths move as little as
-  possible; where none does, the register stays.
+  possible; where none does, the register stays. A net whose pin nearest
+  the register has more than 40 ps of slew at SS takes it only through a
+  leaf buffer of its own, a copy of the net's tree buffer beside the
+  register, counted at the fastest tree buffer's delay; that count left
+  the copy's input slew out, and the register so moved ended at 32.7 ps
+  (runs, eco_routed).
 - Slew and capacitance are repaired with a 10% margin, setup with 5 ps, and
   hold with 10 ps at both corners without breaking setup. The repair uses
   the flow's dont-use list, as every other stage does.

@@ -223,3 +223,39 @@ the fastest tree buffer in the block (23.2 ps at SS on run 22's base). On
 run 22's routed base, read with the same extraction, the step then moves
 ``path_metrics[37]`` through a copy of ``clkbuf_leaf_35`` of its gate, with
 +17.0 ps forecast (run 23).
+
+Run 23: the changed repair on run 22's base
+-------------------------------------------
+
+Commit 8d5b206 changes only the routed repair's port-register step, which
+no stage before ``make eco`` reads. Its run is a clone of 8d5b206 that took
+run 22's base results and views as they were (``make eco`` is file-based
+on them), then ``make eco``, ``make handoff``, ``signoff run`` and the own
+checks at eight threads, 118 minutes in all:
+
+.. code-block:: text
+
+   eco: port register backend.subdecoder\[11\].unit.path_metrics\[37\]$_DFFE_PP_ at +32.3 ps of the mean moves from clknet_leaf_37_... to clknet_2_3__leaf_... through a copy of clkbuf_leaf_35_..., estimated +17.0
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 256 hold buffers.
+   eco: 290 cells new, moved or resized, 562 nets routed again
+   (detailed routing: 0 violations, 78 minutes, 36.9 GB at its peak)
+   pass slew/func/TT: 43.829 ps (at most 60), backend.reorder.land_first$_SDFF_PP0_/CLK; 0 of 13209 pins over
+   pass port_skew/func/SS/core_clk: 0.032748 ns (at most 0.05), backend.subdecoder[11].unit.path_metrics[37]$_DFFE_PP_/CLK at 0.4046, mean 0.3719
+   pass setup/func/SS: 0.010546 ns; pass hold/func/FF: 0.005284 ns (shift alike)
+   SIGNOFF PASS turmeric: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   port skew: 32.7 ps from the mean arrival, limit at most 30 ps FAIL
+
+Sign-off passes every check on this layout: setup 10.5 ps at SS, hold
+5.3 ps at FF in both modes, clock slew 43.8 ps at TT, pin slew 290 ps at
+SS, IR drop 1.37%, power 116.5 mW, routing, DRC (0 violations; 43,207
+markers in the rules that stock blocks break too) and LVS. Of the project's
+own checks, gating share 99.91%, SLVT share 16.85%, utilization 54.74%,
+chains, power ratios (idle 8.00%, half 62.13%), scan shift, the four-state
+reset check and the hand-off check pass; port skew fails at 32.7 ps against
+the specification's 30 ps. The leaf-buffer copy was forecast at +17.0 ps
+with the fastest tree buffer's delay, but it hangs where its parent net
+already has 69 ps of slew at SS, so that its delay and the wire to it put
+the register at +32.7 ps, 0.4 ps later than before the move. The forecast
+should time the copy with the slew at its input, or the copy should hang
+from a net with a sharp edge. This was not run in the session.

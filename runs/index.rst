@@ -53,9 +53,13 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       global route), make
       signoff, clean clone,
       8 threads
+23    8d5b206 ECO on run 22's    ECO route    10.5      0         5.3    0         0     15,314     eco_routed
+      base, clone, 8 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
-Run 22 is ``make signoff`` from a clean clone, routed repair included. It
+Run 23 is the routed repair of commit 8d5b206 on run 22's base results, in
+a clone of that commit: SIGNOFF PASS, with the project's port-skew check at
+32.7 ps against 30 its one miss. Run 22 is ``make signoff`` from a clean clone, routed repair included. It
 fails only on the clock slew of one register that its port-register move
 hung on a leaf's parent net (82 ps at TT against 60); setup, hold, routing,
 DRC, LVS, IR drop, power and port skew (28.96 ps) pass. Its clone was

@@ -13,33 +13,40 @@ flat block, `turmeric`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 ![routed turmeric](doc/images/final.png)
 
 The picture is the routed layout of run 22 (runs/, eco_routed), the
-routed repair of `make signoff` in a clean clone, with the M8 and M9 straps
+routed repair of `make signoff` in a clean clone (run 23 differs from it by
+one clock buffer), with the M8 and M9 straps
 left out: macros in light green with their names, signal wiring on M2 to
 M7, the transmit bus as the column east of the middle, pins at the edges.
 
-The design is **not signed off**. Run 22, `make signoff` at eight threads in
-a clean clone of commit e126736 (fast-forwarded to 0ea5886 during the base
-flow's global route, a change of the routed repair's port-register step
-and of the specification only), ended SIGNOFF FAIL on one check: the clock
-slew at TT of one register, 82.065 ps against 60, which the repair's own
-port-register move caused by hanging that register on a leaf's parent net.
-Its other 27 checks pass, setup, hold, routing, DRC, LVS, IR drop and power
-among them, and so do all of the project's own checks, port skew (29.0 ps
-against 30), scan shift, the four-state reset check and the hand-off check.
-The committed stage gives such a move a leaf buffer of its own; its run
-(run 23) had not ended when this was written. `signoff/pending` lists run
-22's miss with its cause. The layout of release 1.0 is the earlier closing
-run's (runs/, signoff_closing). The RTL changed once after its freeze at
-4786bff, for half-load power (runs/, power_half_rtl).
+The design is **not signed off** against the specification: `signoff`
+passes on the newest layout, but the project's own port-skew check does
+not. Run 23, the routed repair of commit 8d5b206 (`make eco`, then `make
+handoff`, `signoff run` and the own checks, eight threads) on the base
+results of run 22 in a clone of that commit, ends **SIGNOFF PASS** (28
+checks passed; lock, frozen, antenna, rebuilt, levels and faults not
+applicable, the lock check because the clone lies outside the project's
+folder; `signoff run --only lock` in the working checkout passes). Every
+own check but one passes; port skew is 32.7 ps against the specification's
+30 ps (sign-off's own bar is 50 ps), on the one register that the repair
+moved. Run 22 was `make signoff` at eight threads in a clean clone of commit
+e126736 (fast-forwarded to 0ea5886 during the base flow's global route, a
+change of the repair's port-register step and of the specification only);
+it ended SIGNOFF FAIL on one check, the clock slew at TT of that register
+(82.065 ps against 60), and passed port skew at 29.0 ps. No `make signoff`
+of one clean checkout has given SIGNOFF PASS with every own check passing
+yet. `signoff/pending` lists the port-skew miss with its cause. The layout
+of release 1.0 is the earlier closing run's (runs/, signoff_closing). The
+RTL changed once after its freeze at 4786bff, for half-load power (runs/,
+power_half_rtl).
 
 ## Targets and results
 
-Figures come from run 22 (`make signoff` in a clean clone of commit
-e126736, fast-forwarded to 0ea5886 during the base flow; eight threads, 147
-minutes to GDS and 97 more for the routed repair; runs/, eco_routed). Timing,
-power and IR drop rest on the abstract SRAM views (typical timing only,
-derated by 10%; power as the specification states it), so those figures are
-estimates.
+Figures come from run 23 (the routed repair of commit 8d5b206 on run 22's
+base results, in a clone of that commit; run 22's base flow took 147
+minutes to GDS at eight threads, and run 23's repair, hand-off, sign-off
+and own checks 118 more; runs/, eco_routed). Timing, power and IR drop rest
+on the abstract SRAM views (typical timing only, derated by 10%; power as
+the specification states it), so those figures are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -47,11 +54,11 @@ estimates.
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass | `signoff` |
 | equivalence, gate-level bench | final netlist equals synthesis and RTL | pass | `signoff` equiv, rtl, gatesim |
 | outline | 2:1, long edges north and south, 54% at start, die at most 39,726 um2 | die 279.72 x 142.02 um (39,726 um2); 54.74% at floorplan, 59% in the flow's final report | `make check-utilization`, `signoff` goals |
-| setup at SS, 1.0 GHz | 0 ps | 13.5 ps; `tx_out` budgets met | `signoff` slack |
-| hold at FF, and shift hold | 0 ps | 4.2 ps at FF in both modes; SS 19.0 ps, TT 13.3 ps | `signoff` slack |
-| port register skew | 30 ps of the mean | 29.0 ps at SS, the worst corner (`signoff` holds 50 ps) | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
-| clock slew at TT | 60 ps | **82.065 ps** on 1 flop, moved by the routed repair | `signoff` clocks |
-| pin slew | Liberty's 320 ps | 288 ps at SS | `signoff` electrical |
+| setup at SS, 1.0 GHz | 0 ps | 10.5 ps; `tx_out` budgets met | `signoff` slack |
+| hold at FF, and shift hold | 0 ps | 5.3 ps at FF in both modes; SS and TT met | `signoff` slack |
+| port register skew | 30 ps of the mean | **32.7 ps** at SS, the worst corner (within `signoff`'s 50 ps) | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
+| clock slew at TT | 60 ps | 43.8 ps | `signoff` clocks |
+| pin slew | Liberty's 320 ps | 290 ps at SS | `signoff` electrical |
 | static IR drop | 3% per rail | 1.37% | `signoff` ir |
 | DRC, LVS | kit deck, no class beyond a stock block's; LVS clean | clean; LVS pass | `signoff` drc, lvs |
 | SLVT share | at most 25% of cells | 16.85% of logic cells | `make check-slvt` |
