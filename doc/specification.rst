@@ -658,10 +658,15 @@ parasitics extracted with the platform's rules and read at SS and FF:
   shifts it least is taken, so that its own paths move as little as
   possible; where none does, the register stays. A net whose pin nearest
   the register has more than 40 ps of slew at SS takes it only through a
-  leaf buffer of its own, a copy of the net's tree buffer beside the
-  register, counted at the fastest tree buffer's delay; that count left
-  the copy's input slew out, and the register so moved ended at 32.7 ps
-  (runs, eco_routed).
+  leaf buffer of its own, a copy of the net's tree buffer beside the net's
+  driver, where the net's edge is sharpest, within 80 um of the register.
+  The copy is timed there in the repair's session with its real input slew
+  and 0.17 fF for each micron of wire to the register (the platform's M5
+  capacitance, which the tree is built with), plus the same 0.15 ps a
+  micron. A copy beside the register, counted at the fastest tree buffer's
+  delay, left its input slew out: at the far end of a parent net with 77 ps
+  of slew it took 39 ps, and the register so moved ended at 32.7 ps (runs,
+  eco_routed, run 23).
 - Slew and capacitance are repaired with a 10% margin, setup with 5 ps, and
   hold with 10 ps at both corners without breaking setup. The repair uses
   the flow's dont-use list, as every other stage does.

@@ -128,11 +128,13 @@ global_connect
 # port registers far from the mean arrival: those beyond 29 ps move to the
 # net of their own gate's subtree that brings them within 25 ps with the
 # smallest shift (flow/port_registers.tcl), judged by the arrival at the
-# candidate's pin nearest the register plus 0.15 ps a micron of new wire,
-# the shortfall that run 20's move showed over 26 um; through a leaf buffer
-# of its own where that pin's slew exceeds 40 ps at SS
+# candidate's pin nearest the register (within 30 um) plus 0.15 ps a micron
+# of new wire, the shortfall that run 20's move showed over 26 um; where that
+# pin's slew exceeds 40 ps at SS, through a leaf buffer of its own beside the
+# net's driver (within 80 um of the register), timed there with 0.17 fF a
+# micron of wire to the register
 source $::env(TURMERIC_HOME)/flow/port_registers.tcl
-lappend moved_pins {*}[move_port_registers $block 29.0 25.0 30 0.15 40.0]
+lappend moved_pins {*}[move_port_registers $block 29.0 25.0 30 80 0.15 0.17 40.0]
 global_connect
 puts "eco: $splits clock leaves split"
 

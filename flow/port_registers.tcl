@@ -4,16 +4,25 @@
 # and the specification keeps port registers within 30 ps of it at every
 # corner. A port register beyond the bar moves to another net of its own
 # clock gate's subtree: a leaf or the parent of a leaf of that gate, or a net
-# above its own leaf, up to the gate's output. Each candidate is judged by
-# the arrival at its input pin nearest the register, plus a wire allowance
-# for the new branch, since run 20 estimated a leaf by the mean of its loads
-# and the register, whose new pin lay 26 um from the leaf buffer, gained
-# 0.7 ps of a forecast 4.6 ps. A net whose pin there sees more than 40 ps of
-# slew at SS takes the register only through a leaf buffer of its own, a
-# copy of the net's tree buffer beside the register, whose delay counts as
-# that of the fastest tree buffer in the block: run 22 hung the register directly on
-# a leaf's parent net, whose nearest pin had 69 ps at SS, and the register's
-# clock pin then had 82 ps at TT against sign-off's 60. Among the candidates
+# above its own leaf, up to the gate's output. A candidate whose input pin
+# nearest the register sees at most 40 ps of slew at SS takes the register
+# directly, and is judged by the arrival at that pin, plus a wire allowance
+# of 0.15 ps a micron for the new branch, since run 20 estimated a leaf by
+# the mean of its loads and the register, whose new pin lay 26 um from the
+# leaf buffer, gained 0.7 ps of a forecast 4.6 ps. A net with more slew there
+# takes the register only through a leaf buffer of its own: run 22 hung the
+# register directly on a leaf's parent net, whose nearest pin had 69 ps at
+# SS, and the register's clock pin then had 82 ps at TT against sign-off's
+# 60. That copy of the net's tree buffer stands beside the net's driver,
+# where the edge is sharpest, and is timed there with its real input slew
+# and the capacitance of its wire to the register (0.17 fF a micron, the
+# platform's M5 figure that the tree is built with), plus the same wire
+# allowance: run 23 put the copy beside the register, at the far end of a
+# parent net with 77 ps of slew at SS, and counted the fastest tree
+# buffer's 23.2 ps for it; it took 39 ps there, and the register came out
+# at +32.7 ps of the mean against a forecast +17.0. The register's own clock
+# pin capacitance, under 1 fF, is left out of the trial load (about 0.6 ps
+# at SS). Among the candidates
 # that bring the register within the target, the one that shifts it least is
 # taken, so that the register's own setup and hold paths move as little as
 # possible; where none reaches the target, the register stays.
@@ -57,17 +66,48 @@ proc mean_register_arrival {} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# the arrival that a new pin at (x, y) on a net would see, as {arrival
-# buffer}: that of the net's input pin nearest it plus the allowance for the
-# wire between them, and where that pin's slew exceeds max_slew_ps, through a
-# copy of the tree buffer nearest it, with buffer_ps added (buffer is then
-# that tree buffer, else empty); empty where no input pin lies within reach
-# or neither way serves
-proc candidate_arrival {net x y reach wire_ps_per_um dbu skip max_slew_ps buffer_ps} {
+# the arrival at the output of a trial copy of a tree buffer beside (x, y),
+# fed from net, with load_ff on its own net for the wire to the register, as
+# {arrival slew} at the slow corner; the trial cell and net are destroyed
+# again. The copy's input pin, new on a net with extracted parasitics, is
+# timed with the arrival and slew at the net's driver, which is where the
+# copy stands, so that the timer reads the copy's delay at its real input
+# slew and load
+proc copy_arrival {block net master x y load_ff} {
+  set trial [odb::dbInst_create $block $master port_clock_trial]
+  $trial setLocation $x $y
+  $trial setPlacementStatus PLACED
+  set trial_net [odb::dbNet_create $block port_clock_trial_net]
+  $trial_net setSigType CLOCK
+  [$trial findITerm A] connect $net
+  [$trial findITerm Y] connect $trial_net
+  set_load $load_ff [get_nets port_clock_trial_net]
+  set output [sta_pin [$trial findITerm Y]]
+  set failed [catch {list [get_property $output arrival_max_rise] [get_property $output slew_max]} found]
+  [$trial findITerm A] disconnect
+  [$trial findITerm Y] disconnect
+  odb::dbInst_destroy $trial
+  odb::dbNet_destroy $trial_net
+  if {$failed || ![string is double -strict [lindex $found 0]] || ![string is double -strict [lindex $found 1]]} {
+    return ""
+  }
+  return $found
+}
+
+# the arrival that a register at (x, y) would see on a net, as {arrival
+# master location}: hung on the net directly, that of the net's input pin
+# nearest it plus the allowance for the wire between them, where that pin
+# lies within reach and its slew is at most max_slew_ps; else through a copy
+# of the net's tree buffer beside the net's driver, where the net's edge is
+# sharpest, within copy_reach of the register: the copy's arrival, timed with
+# its input slew and the capacitance of the wire to the register, plus the
+# wire's allowance, where the copy's output slew is at most max_slew_ps
+# (master and location are then the copy's, else empty); empty where
+# neither way serves
+proc candidate_arrival {block net x y reach copy_reach wire_ps_per_um wire_ff_per_um dbu skip max_slew_ps} {
   set nearest ""
   set nearest_distance 0
-  set nearest_buffer ""
-  set buffer_distance 0
+  set buffer ""
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [$iterm getInst] eq $skip} {
       continue
@@ -78,12 +118,11 @@ proc candidate_arrival {net x y reach wire_ps_per_um dbu skip max_slew_ps buffer
       set nearest $iterm
       set nearest_distance $distance
     }
-    if {[is_tree_buffer [$iterm getInst]] && ($nearest_buffer eq "" || $distance < $buffer_distance)} {
-      set nearest_buffer [$iterm getInst]
-      set buffer_distance $distance
+    if {$buffer eq "" && [is_tree_buffer [$iterm getInst]]} {
+      set buffer [$iterm getInst]
     }
   }
-  if {$nearest eq "" || $nearest_distance > $reach} {
+  if {$nearest eq ""} {
     return ""
   }
   # a pin that the timer gives no arrival or slew is no candidate
@@ -91,52 +130,43 @@ proc candidate_arrival {net x y reach wire_ps_per_um dbu skip max_slew_ps buffer
       [catch {get_property [sta_pin $nearest] slew_max} slew] || ![string is double -strict $slew]} {
     return ""
   }
-  set estimate [expr {$arrival + $wire_ps_per_um * $nearest_distance / double($dbu)}]
   if {$slew <= $max_slew_ps} {
-    return [list $estimate ""]
+    if {$nearest_distance > $reach} {
+      return ""
+    }
+    return [list [expr {$arrival + $wire_ps_per_um * $nearest_distance / double($dbu)}] "" ""]
   }
-  if {$nearest_buffer eq ""} {
+  set driver [tree_driver $net]
+  if {$buffer eq "" || $driver eq "" || ![is_tree_buffer [$driver getInst]]} {
     return ""
   }
-  return [list [expr {$estimate + $buffer_ps}] $nearest_buffer]
-}
-
-# the delay of the fastest clock-tree buffer at SS, input to output, as the
-# delay of a copy that drives a single register beside it
-proc lightest_buffer_delay {block} {
-  set lightest ""
-  foreach inst [$block getInsts] {
-    if {![is_tree_buffer $inst]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    if {[catch {expr {[get_property [sta_pin $output] arrival_max_rise] -
-                      [get_property [sta_pin [$inst findITerm A]] arrival_max_rise]}} delay]} {
-      continue
-    }
-    if {$lightest eq "" || $delay < $lightest} {
-      set lightest $delay
-    }
+  lassign [[$driver getInst] getLocation] dx dy
+  set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+  if {$distance > $copy_reach} {
+    return ""
   }
-  if {$lightest eq ""} {
-    error "eco: no clock-tree buffer delay could be read"
+  set wire_um [expr {$distance / double($dbu)}]
+  set found [copy_arrival $block $net [$buffer getMaster] $dx $dy [expr {$wire_ff_per_um * $wire_um}]]
+  if {$found eq ""} {
+    return ""
   }
-  return $lightest
+  lassign $found copy_arrival copy_slew
+  if {$copy_slew > $max_slew_ps} {
+    return ""
+  }
+  return [list [expr {$copy_arrival + $wire_ps_per_um * $wire_um}] [$buffer getMaster] [list $dx $dy]]
 }
 
 # moves the port registers beyond limit_ps of the mean and returns the nets
 # whose pins changed
-proc move_port_registers {block limit_ps target_ps reach_um wire_ps_per_um max_slew_ps} {
+proc move_port_registers {block limit_ps target_ps reach_um copy_reach_um wire_ps_per_um wire_ff_per_um max_slew_ps} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$reach_um * $dbu}]
+  set copy_reach [expr {$copy_reach_um * $dbu}]
   set mean [mean_register_arrival]
   set port_registers [port_register_insts $block]
-  set buffer_ps [lightest_buffer_delay $block]
-  puts [format "eco: %d port registers, mean arrival %.1f ps at the slow corner, fastest tree buffer %.1f ps" \
-    [dict size $port_registers] $mean $buffer_ps]
+  puts [format "eco: %d port registers, mean arrival %.1f ps at the slow corner" \
+    [dict size $port_registers] $mean]
 
   set leaves_by_source [dict create]
   foreach net [$block getNets] {
@@ -179,11 +209,11 @@ proc move_port_registers {block limit_ps target_ps reach_um wire_ps_per_um max_s
       if {$candidate eq $net || $candidate eq "NULL"} {
         continue
       }
-      set found [candidate_arrival $candidate $x $y $reach $wire_ps_per_um $dbu $inst $max_slew_ps $buffer_ps]
+      set found [candidate_arrival $block $candidate $x $y $reach $copy_reach $wire_ps_per_um $wire_ff_per_um $dbu $inst $max_slew_ps]
       if {$found eq ""} {
         continue
       }
-      lassign $found estimate via
+      lassign $found estimate via via_location
       set candidate_error [expr {abs($estimate - $mean)}]
       # within the target, the smallest shift; else the smallest error
       if {$candidate_error <= $target_ps} {
@@ -197,6 +227,7 @@ proc move_port_registers {block limit_ps target_ps reach_um wire_ps_per_um max_s
         set best_key $key
         set best_estimate $estimate
         set best_via $via
+        set best_via_location $via_location
       }
     }
     # a move must bring the register within the target: on a CTS database
@@ -210,9 +241,10 @@ proc move_port_registers {block limit_ps target_ps reach_um wire_ps_per_um max_s
     }
     set target $best
     if {$best_via ne ""} {
-      # a leaf buffer of its own beside the register, fed from the net
-      set buffer [odb::dbInst_create $block [$best_via getMaster] "port_clock_buffer_$moves"]
-      $buffer setLocation $x $y
+      # a leaf buffer of its own beside the net's driver, fed from the net;
+      # legalization moves it to a free site nearby
+      set buffer [odb::dbInst_create $block $best_via "port_clock_buffer_$moves"]
+      $buffer setLocation {*}$best_via_location
       $buffer setPlacementStatus PLACED
       set target [odb::dbNet_create $block "port_clock_$moves"]
       $target setSigType CLOCK
@@ -221,7 +253,7 @@ proc move_port_registers {block limit_ps target_ps reach_um wire_ps_per_um max_s
     }
     puts [format "eco: port register %s at %+.1f ps of the mean moves from %s to %s%s, estimated %+.1f" \
       $name [expr {$arrival - $mean}] [$net getName] [$best getName] \
-      [expr {$best_via eq "" ? "" : " through a copy of [$best_via getName]"}] [expr {$best_estimate - $mean}]]
+      [expr {$best_via eq "" ? "" : " through a [$best_via getName] of its own beside the net's driver"}] [expr {$best_estimate - $mean}]]
     lappend moved_pins $net $best $target
     $clock_pin disconnect
     $clock_pin connect $target
