@@ -259,3 +259,54 @@ already has 69 ps of slew at SS, so that its delay and the wire to it put
 the register at +32.7 ps, 0.4 ps later than before the move. The forecast
 should time the copy with the slew at its input, or the copy should hang
 from a net with a sharp edge. This was not run in the session.
+
+Changes after run 23
+--------------------
+
+Read on run 23's layout with sign-off's parasitics (``make clock-probes``,
+flow/clock_probes.tcl, pointed at run 23's folders), the copy's input sat at the far end of the parent
+net ``clknet_2_3__leaf`` of ``path_metrics[37]``'s gate, at -4.7 ps of the
+mean with 77.5 ps of slew, and the copy (a BUFx12) took 39.4 ps there, not
+the 23.2 ps counted for it; the register's clock pin read +34.7 ps of the
+mean in that session (+32.7 ps at sign-off, whose mean differs). The
+net's driver, ``clkbuf_2_3__f``, puts out its edge at -27.1 ps with 43.7 ps
+of slew, and its 13 input pins, leaf buffers spread over about 60 um, see
+up to 77.5 ps; the gate's 54 leaves come out between +16.8 and +44.9 ps of
+the mean, which is why its port register lay late:
+
+.. code-block:: text
+
+   probe: port_clock_buffer_0 (BUFx12_ASAP7_75t_L) on clknet_2_3__leaf_backend.subdecoder\[11\].unit.clock_gate.gated_clk: input -4.7 ps of the mean, 77.5 ps slew; delay 39.4 ps
+   probe:   its net's driver clkbuf_2_3__f_backend.subdecoder\[11\].unit.clock_gate.gated_clk: -27.1 ps of the mean, 43.7 ps slew; 13 input pins, the slowest 77.5 ps slew
+   probe:   54 leaves of backend.subdecoder\[11\].unit.clock_gate.icg, their buffers' outputs from +16.8 to +44.9 ps of the mean
+   probe:   backend.subdecoder\[11\].unit.path_metrics\[37\]$_DFFE_PP_ at 1.1 um: +34.7 ps of the mean, 15.4 ps slew
+
+The copy now stands beside the net's driver, within 80 um of the register,
+and the step times it in its own session before it decides: a trial copy
+is connected there, its own net given 0.17 fF for each micron of wire to
+the register (the platform's M5 capacitance, which the tree is built
+with), and the arrival at its output read at SS; the trial cell and net
+are then destroyed. The timer gives a new pin on an extracted net the
+driver's own arrival and slew, which is where the copy stands. The wire to
+the register is then counted at the same 0.15 ps a micron as a direct
+branch. The step, sourced in a session on run 22's routed base with the
+repair's own extraction (RCX, read at SS and FF), read the copy's input
+at -26.5 ps of the mean with 42.1 ps of slew and decided:
+
+.. code-block:: text
+
+   eco: port register backend.subdecoder\[11\].unit.path_metrics\[37\]$_DFFE_PP_ at +32.3 ps of the mean moves from clknet_leaf_37_... to clknet_2_3__leaf_... through a BUFx12_ASAP7_75t_L of its own beside the net's driver, estimated +21.2
+   eco: 1 port registers moved; worst estimated of those beyond 29 ps now 21.2 ps
+
+Of the +21.2 ps, 9.1 ps are the wire allowance over the 60.9 um from the
+driver to the register, and the rest the copy's output with 10.4 fF on its
+net. No line of the SDC that the session then wrote names the trial cell or
+its net.
+
+The wire allowance was compared with run 23's layout by the same probe: 75
+two-pin nets of 45 to 80 um driven by a buffer into a standard cell, read
+with sign-off's SS parasitics, have 0.065 to 0.269 ps of wire delay a
+micron (quartiles 0.121, 0.151, 0.186; 0.226 at the 90th percentile). Over
+the copy's 60.9 um, the 90th percentile would put the register at +25.9 ps
+and the largest at +28.5 ps, both within 30. Commit 0734924 holds the change; run 24 is ``make
+signoff`` from a clean clone of it.
