@@ -310,3 +310,73 @@ micron (quartiles 0.121, 0.151, 0.186; 0.226 at the 90th percentile). Over
 the copy's 60.9 um, the 90th percentile would put the register at +25.9 ps
 and the largest at +28.5 ps, both within 30. Commit 0734924 holds the change; run 24 is ``make
 signoff`` from a clean clone of it.
+
+Run 24: make signoff from a clean clone of 0734924
+--------------------------------------------------
+
+``make signoff`` ran at eight threads in a fresh clone of commit 0734924,
+nothing changed during the run. The base flow took 160 minutes to GDS; its
+routed database and its tree database have the same checksums as run 22's
+(``5_2_route.odb``, ``4_cts.odb``), so the repair started from the same
+figures:
+
+.. code-block:: text
+
+   eco routed database:
+   worst slack max 12.50
+   worst slack min -9.14
+   eco: 785 port registers, mean arrival 396.8 ps at the slow corner
+   eco: port register backend.subdecoder\[11\].unit.path_metrics\[37\]$_DFFE_PP_ at +32.3 ps of the mean moves from clknet_leaf_37_... to clknet_2_3__leaf_... through a BUFx12_ASAP7_75t_L of its own beside the net's driver, estimated +21.2
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 256 hold buffers.
+   eco: 290 cells new, moved or resized, 562 nets routed again
+   (detailed routing: 0 violations, 79 minutes, 36.5 GB at its peak)
+
+Sign-off of that layout:
+
+.. code-block:: text
+
+   pass port_skew/func/SS/core_clk: 0.02879 ns (at most 0.05), bridge_reset_sync.stage2$_DFF_P_/CLK at 0.4001, mean 0.3713; 0 of 783 port registers over
+   pass port_skew/func/TT/core_clk: 0.023158 ns; port_skew/func/FF/core_clk: 0.020594 ns
+   pass slew/func/TT: 44.115 ps (at most 60), backend.reorder.land_first$_SDFF_PP0_/CLK; 0 of 13209 pins over
+   pass setup/func/SS: 0.015142 ns, core_reset_sync.stage2$_DFF_P_/QN to frontend.adaptation.shadow[149]$_SDFFE_PP1P_/D
+   pass hold/func/FF: 0.004922 ns (hold/shift/FF alike)
+   pass slew/func/SS: worst _127874_/A1 0.2868 ns (at most 0.32)
+   pass drop/VDD: 1.0333 %; drop/VSS: 1.3759 % (at most 3)
+   pass routing rules 0 violations; drc: 42937 markers lie in 18 rules that stock blocks break too
+   SIGNOFF PASS turmeric: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The moved register, read with sign-off's parasitics by ``make
+clock-probes``, lies at +20.1 ps of the mean at SS against the forecast
++21.2, with 29.9 ps of clock slew; its copy stands beside the net's driver
+and takes 36.5 ps at 43.0 ps of input slew:
+
+.. code-block:: text
+
+   probe: port_clock_buffer_0 (BUFx12_ASAP7_75t_L) on clknet_2_3__leaf_backend.subdecoder\[11\].unit.clock_gate.gated_clk: input -23.7 ps of the mean, 43.0 ps slew; delay 36.5 ps
+   probe:   backend.subdecoder\[11\].unit.path_metrics\[37\]$_DFFE_PP_ at 60.3 um: +20.1 ps of the mean, 29.9 ps slew
+   probe: wire delay of 76 two-pin buffer-driven nets of 45 to 80 um, ps a micron at SS: min 0.066, quartiles 0.121 0.153 0.191, 90th percentile 0.216, max 0.270
+
+The worst port register is now a reset synchronizer,
+``bridge_reset_sync.stage2``, at 28.8 ps, which the repair's 29 ps bar
+leaves where it is. The lock check read N/A because the clone stands
+outside the project's own folder.
+
+The project's own checks on that layout all pass: gating share 99.91%,
+SLVT share 16.85%, utilization 54.74% at the floorplan, 16 chains of 825 to
+826 flops, power ratios idle 8.00% and half 62.13% of full load, port skew
+28.8 ps against 30, the scan shift of all 16 chains, the four-state reset
+check and the hand-off check. ``make signoff`` took 298 minutes and ended
+with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS turmeric: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   own checks: pass
+   SCAN_SHIFT PASS
+   make signoff took 298 minutes
+
+This closes every class of the first sign-off's misses on one clean
+``make signoff``. The layout picture of the README is run 24's; the
+global-route congestion picture is run 22's, whose base route is the same
+database.

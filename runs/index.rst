@@ -55,9 +55,14 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       8 threads
 23    8d5b206 ECO on run 22's    ECO route    10.5      0         5.3    0         0     15,314     eco_routed
       base, clone, 8 threads
+24    0734924, make signoff,     ECO route    15.1      0         4.9    0         0     15,314     eco_routed
+      clean clone, 8 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
-Run 23 is the routed repair of commit 8d5b206 on run 22's base results, in
+Run 24 is ``make signoff`` from a clean clone of commit 0734924, routed
+repair included: SIGNOFF PASS (28 checks), and every project check passes,
+port skew at 28.8 ps against the specification's 30. Its base flow rebuilt
+run 22's routed database byte for byte. Run 23 is the routed repair of commit 8d5b206 on run 22's base results, in
 a clone of that commit: SIGNOFF PASS, with the project's port-skew check at
 32.7 ps against 30 its one miss. Run 22 is ``make signoff`` from a clean clone, routed repair included. It
 fails only on the clock slew of one register that its port-register move

@@ -12,41 +12,32 @@ flat block, `turmeric`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 ![routed turmeric](doc/images/final.png)
 
-The picture is the routed layout of run 22 (runs/, eco_routed), the
-routed repair of `make signoff` in a clean clone (run 23 differs from it by
-one clock buffer), with the M8 and M9 straps
-left out: macros in light green with their names, signal wiring on M2 to
-M7, the transmit bus as the column east of the middle, pins at the edges.
+The picture is the routed layout of run 24 (runs/, eco_routed), `make
+signoff` from a clean clone, with the M8 and M9 straps left out: macros in
+light green with their names, signal wiring on M2 to M7, the transmit bus
+as the column east of the middle, pins at the edges.
 
-The design is **not signed off** against the specification: `signoff`
-passes on the newest layout, but the project's own port-skew check does
-not. Run 23, the routed repair of commit 8d5b206 (`make eco`, then `make
-handoff`, `signoff run` and the own checks, eight threads) on the base
-results of run 22 in a clone of that commit, ends **SIGNOFF PASS** (28
-checks passed; lock, frozen, antenna, rebuilt, levels and faults not
-applicable, the lock check because the clone lies outside the project's
-folder; `signoff run --only lock` in the working checkout passes). Every
-own check but one passes; port skew is 32.7 ps against the specification's
-30 ps (sign-off's own bar is 50 ps), on the one register that the repair
-moved. Run 22 was `make signoff` at eight threads in a clean clone of commit
-e126736 (fast-forwarded to 0ea5886 during the base flow's global route, a
-change of the repair's port-register step and of the specification only);
-it ended SIGNOFF FAIL on one check, the clock slew at TT of that register
-(82.065 ps against 60), and passed port skew at 29.0 ps. No `make signoff`
-of one clean checkout has given SIGNOFF PASS with every own check passing
-yet. `signoff/pending` lists the port-skew miss with its cause. The layout
-of release 1.0 is the earlier closing run's (runs/, signoff_closing). The
-RTL changed once after its freeze at 4786bff, for half-load power (runs/,
-power_half_rtl).
+The design is **signed off** by `signoff` on its newest layout, and every
+project check passes on it. Run 24 was `make signoff` at eight threads in a
+clean clone of commit 0734924 (the base flow, the routed repair, the
+hand-off views, `signoff run`, the own checks, the scan shift and the
+four-state reset check, 298 minutes, exit status 0). It ends **SIGNOFF PASS** (28 checks
+passed; lock, frozen, antenna, rebuilt, levels and faults not applicable,
+the lock check because the clone lies outside the project's folder;
+`signoff run --only lock` in the working checkout passes), and port skew is
+28.8 ps against the specification's 30 ps. The later commits change only
+documents, the pictures and the `make clock-probes` target, which `make
+signoff` does not run. `signoff/pending` is removed, since no item is open.
+The layout of release 1.0 is the earlier closing run's (runs/,
+signoff_closing); run 24's layout is not released. The RTL changed once
+after its freeze at 4786bff, for half-load power (runs/, power_half_rtl).
 
 ## Targets and results
 
-Figures come from run 23 (the routed repair of commit 8d5b206 on run 22's
-base results, in a clone of that commit; run 22's base flow took 147
-minutes to GDS at eight threads, and run 23's repair, hand-off, sign-off
-and own checks 118 more; runs/, eco_routed). Timing, power and IR drop rest
-on the abstract SRAM views (typical timing only, derated by 10%; power as
-the specification states it), so those figures are estimates.
+Figures come from run 24 (`make signoff` in a clean clone of commit
+0734924 at eight threads; runs/, eco_routed). Timing, power and IR drop
+rest on the abstract SRAM views (typical timing only, derated by 10%; power
+as the specification states it), so those figures are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -54,12 +45,12 @@ the specification states it), so those figures are estimates.
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass | `signoff` |
 | equivalence, gate-level bench | final netlist equals synthesis and RTL | pass | `signoff` equiv, rtl, gatesim |
 | outline | 2:1, long edges north and south, 54% at start, die at most 39,726 um2 | die 279.72 x 142.02 um (39,726 um2); 54.74% at floorplan, 59% in the flow's final report | `make check-utilization`, `signoff` goals |
-| setup at SS, 1.0 GHz | 0 ps | 10.5 ps; `tx_out` budgets met | `signoff` slack |
-| hold at FF, and shift hold | 0 ps | 5.3 ps at FF in both modes; SS and TT met | `signoff` slack |
-| port register skew | 30 ps of the mean | **32.7 ps** at SS, the worst corner (within `signoff`'s 50 ps) | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
-| clock slew at TT | 60 ps | 43.8 ps | `signoff` clocks |
-| pin slew | Liberty's 320 ps | 290 ps at SS | `signoff` electrical |
-| static IR drop | 3% per rail | 1.37% | `signoff` ir |
+| setup at SS, 1.0 GHz | 0 ps | 15.1 ps; `tx_out` budgets met | `signoff` slack |
+| hold at FF, and shift hold | 0 ps | 4.9 ps at FF in both modes; SS and TT met | `signoff` slack |
+| port register skew | 30 ps of the mean | 28.8 ps at SS, the worst corner | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
+| clock slew at TT | 60 ps | 44.1 ps | `signoff` clocks |
+| pin slew | Liberty's 320 ps | 287 ps at SS | `signoff` electrical |
+| static IR drop | 3% per rail | 1.38% (VSS), 1.03% (VDD) | `signoff` ir |
 | DRC, LVS | kit deck, no class beyond a stock block's; LVS clean | clean; LVS pass | `signoff` drc, lvs |
 | SLVT share | at most 25% of cells | 16.85% of logic cells | `make check-slvt` |
 | flops behind clock gates | at least 92% outside the pass-through | 99.91% | `make check-gating` |
@@ -83,7 +74,9 @@ items, each with its figure: setup -31.0 ps at SS, hold -2.8 ps at FF (both
 modes), port skew 76.3 ps (50 ps in `signoff`, 30 ps in the specification),
 clock slew 120 ps at TT, pin slew 442 ps on 75 pins. The later layout of
 run 19 is not released; `runs/signoff.csv` now holds that run's record, so
-the record check compares against run 19, not the release.
+the record check compares against run 19, not the release. Run 24's layout
+passes sign-off, but no release has been cut from it: `signoff run
+--release` has not been run on it.
 
 ## Tools
 
@@ -119,6 +112,7 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 | `make power-estimate` | idle and half-load ratios on a placed or clock-tree database, before routing |
 | `make congestion-layers`, `make congestion-image` | wire demand by layer at the transmit column, and the global-route congestion picture |
 | `make handoff` | GDS, netlist, LEF, SS and FF Liberty, SPEF and SDC in `build/handoff`, with their check |
+| `make clock-probes` | after `signoff run`: the mean clock arrival, the routed repair's port-register leaf buffers with their feeding nets, and the wire delay a micron of two-pin nets, with sign-off's parasitics |
 | `make own-checks` | gating share, SLVT share, utilization, chain balance, idle and half-load power ratios, port skew against 30 ps |
 | `make scan-shift` | shifts a pattern through all 16 chains of the final netlist |
 | `make signoff` | the whole level from a clean checkout: flow, routed repair, hand-off views, `signoff run`, own checks, scan shift and reset check (five to six hours with eight threads) |
@@ -138,6 +132,6 @@ is rebuilt from the committed files.
 | `constraints/` | the SDC of both modes |
 | `flow/` | flow settings and the floorplan, pin, macro, grid, scan and check scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | the `signoff` configuration, the locked limits and the pending list |
+| `signoff/` | the `signoff` configuration and the locked limits; a pending list is kept there only while an item is open |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the table of runs and a record of each run that decided something |
