@@ -18,7 +18,8 @@ light green with their names, signal wiring on M2 to M7, the transmit bus
 as the column east of the middle, pins at the edges.
 
 The design is **signed off** by `signoff` on its newest layout, and every
-project check passes on it. Run 24 was `make signoff` at eight threads in a
+project check passes on it; its timing, power and IR figures rest on the
+abstract SRAM views and are estimates. Run 24 was `make signoff` at eight threads in a
 clean clone of commit 0734924 (the base flow, the routed repair, the
 hand-off views, `signoff run`, the own checks, the scan shift and the
 four-state reset check, 298 minutes, exit status 0). It ends **SIGNOFF PASS** (28 checks
