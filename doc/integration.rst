@@ -5,18 +5,11 @@ Integration notes
 symbols over four instances, so the die carries 16. Ports and registers are
 in the interface description (Turmeric-MLSE interface, all sections).
 
-The figures come from the first routed layout (commit 57ce53f, base variant,
-the released layout) and from its sign-off, power and hand-off runs, unless a
-row names another source. Closure of timing, the power grid and power is
-still in progress, so each figure is marked with the run that made it, and
-the block is not signed off.
-
-A later layout, run 19 of the run records (the flow of commit acc124e), is
-not released and its hand-off views were only built in a working copy. It
-brings the port registers to 31.1 ps of the mean arrival at the worst
-corner (the mean over all of a clock's registers at SS is 371.2 ps for
-``core_clk``), so the clock figures below, which come from earlier layouts,
-do not describe it.
+The figures come from release 1.1: run 25 of the run records, ``make
+signoff`` at eight threads in a clean clone of commit b7006da, and the
+hand-off, sign-off and power runs on its layout (run records, Release 1.1).
+That layout is signed off (SIGNOFF PASS). Every figure that rests on the
+memories' abstract views (timing, memory power, IR drop) is an estimate.
 
 Outline and placement
 ---------------------
@@ -87,34 +80,47 @@ clock           period     notes
                            from the same tester source as ``core_clk``
 =============== ========== ===================================================
 
-The port budgets count from the mean clock arrival at the block's port
-registers. To time the block against its neighbours as the budgets assume,
-the chip tree must deliver each clock at the block's clock pin earlier than
-at the neighbouring registers by the mean arrival at the port registers in
-the table below.
+The port budgets count from the mean clock arrival over all of the clock's
+registers (Turmeric-MLSE specification, Clocks and timing). To time the
+block against its neighbours as the budgets assume, the chip tree must
+deliver each clock at the block's clock pin earlier than at the neighbouring
+registers by that mean arrival, given in the table below.
 
-============== ====== ================== ================ ==================
-clock          corner mean arrival at    mean arrival at  earliest / latest
-                      port registers     all registers    register (ps)
-                      (ps)               (ps)
-============== ====== ================== ================ ==================
-``core_clk``   SS     317.8              292.1            243.9 / 450.1
-``core_clk``   FF     191.1              181.4            147.6 / 301.0
-``fabric_clk`` SS     199.3              171.6            145.6 / 211.8
-``fabric_clk`` FF     119.8              110.0            94.4 / 146.3
-============== ====== ================== ================ ==================
+============== ====== ================ ================== ================ ==================
+clock          corner mean arrival,    farthest port      mean arrival,    earliest / latest
+                      all registers    register from the  hand-off session clock pin of the
+                      (sign-off, ps)   mean (sign-off)    (ps)             model (ps)
+============== ====== ================ ================== ================ ==================
+``core_clk``   SS     371.3            +28.8 ps           343.3            128.0 / 411.5
+``core_clk``   TT     277.1            +23.2 ps           -                -
+``core_clk``   FF     224.1            +20.6 ps           214.2            78.8 / 255.6
+``fabric_clk`` SS     147.3            -5.0 ps            124.3            117.3 / 128.5
+``fabric_clk`` TT     107.4            -3.6 ps            -                -
+``fabric_clk`` FF     85.7             -2.7 ps            77.3             73.4 / 80.5
+============== ====== ================ ================== ================ ==================
 
-The port-register means come from sign-off of the first routed layout, the
-all-register means from the hand-off sessions (the reference of the port
-delays in the hand-off SDC), and the earliest and latest arrivals are the
+The first two columns come from sign-off's clocks check of the release
+layout, over 783 port registers of ``core_clk`` and 80 of ``fabric_clk``
+in the function mode; the farthest port register is
+``bridge_reset_sync.stage2`` at SS and TT and ``passthrough.north_bank[235]``
+at FF for ``core_clk``, and ``fabric_reset_sync.stage2`` for
+``fabric_clk``, within the specification's 30 ps at every corner. The
+hand-off column is the mean that the hand-off sessions write beside the
+timing models (``turmeric_ss_clocks.txt``, ``turmeric_ff_clocks.txt``),
+which the hand-off SDC's port delays take as their reference. It is read
+with the flow's parasitics and lies 28 ps (SS) and 10 ps (FF) below
+sign-off's mean for ``core_clk``; the cause of that difference was not
+traced for this release. The last column holds the rising
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models.
 The arcs of the timing models already count from the clock pin, so chip
 timing with the models needs no latency of its own for the block.
 
-In the first routed layout the two registers of the core reset synchronizer
-arrive 103 ps after the port-register mean at SS, against the specification's
-30 ps, and 40 ``tx_out`` bits use up to 48.8 ps more than their budget at SS
-in the timing model (Hand-off views of the first routed layout).
+The hand-off check found every port arc of both timing models within its
+budget (Hand-off views). At SS the tightest are ``in_ready`` (430.3 ps of
+570 ps clock-to-output), ``out_valid`` (420.8 of 520), ``in_valid`` (394.7
+of 570 setup) and ``tx_out[231]`` (199.8 of 420). At FF the check reads
+every hold and clock-to-output figure at -10 ps or less, and the nearest is
+``haddr[11]`` hold at -30.8 ps.
 
 The two domains meet only inside the block, in the AHB handshake, with paths
 bounded to 1.0 ns and no hold check. The chip level needs no exception for
@@ -167,24 +173,25 @@ Power
 -----
 
 Power of one instance at TT in the function mode, over the steady window of
-each bench run of the closing run (commit 77cc5a9, Closing run). The memory
-figures are the specification's stated power (8 mW for a 256 x 128, 3 mW
-for a two-port macro) and are estimates.
+each bench run, from the power runs of the release layout (run records,
+Power reports of release 1.1). The memory figures are the specification's
+stated power (8 mW for a 256 x 128, 3 mW for a two-port macro), with the
+switching power of the nets that the memories drive, and are estimates.
 
 ========= =========================== ============== ============ ==============
 load      bench run                   standard cells memories     total mW
                                       mW             mW (est.)    (16 instances)
 ========= =========================== ============== ============ ==============
-full      sustained workload          70.37          47.15        117.53 (1,880)
-half      ``in_valid`` half the       43.82          47.09        90.91 (1,455)
+full      sustained workload          69.32          47.15        116.48 (1,864)
+half      ``in_valid`` half the       43.07          47.09        90.16 (1,443)
           cycles
-idle      ``in_valid`` low, transmit  5.91           47.00        52.91 (847)
+idle      ``in_valid`` low, transmit  5.54           47.00        52.54 (841)
           bus at full activity
 ========= =========================== ============== ============ ==============
 
 Power was not computed at SS or FF, and the gate-level runs have no cell
-delays, so glitch power is left out. Half load is 62.28% and idle 8.40% of
-full load, within the limits of 65% and 16%.
+delays, so glitch power is left out. Half load is 62.13% and idle 8.00% of
+full load (standard cells), within the limits of 65% and 16%.
 
 Power grid
 ----------
@@ -192,7 +199,7 @@ Power grid
 The block's grid uses the M1 and M2 cell rails, M9 straps over the whole
 core and an M8 grid over the memories. The chip grid must land on the M9
 straps, which are the block's supply pins. The table holds the settings of
-the grid script, which the closing run used. Positions are in block
+the grid script, which the release run used. Positions are in block
 coordinates.
 
 ================================= ==================================================
@@ -202,8 +209,8 @@ M9 straps                         vertical, 1.6 um wide, 2.4 um apart, one VDD a
                                   one VSS in every 8 um
 M9 offset                         first strap centred 2 um east of the core edge,
                                   which is at x = 2.16 um
-M9 strap centres (first routed    VSS at x = 4.16 + 8k um (35 straps), VDD at
-layout)                           x = 8.16 + 8k um (34 straps), y = 2.12 to 139.90 um
+M9 strap centres (release 1.1     VSS at x = 4.16 + 8k um (35 straps), VDD at
+abstract)                         x = 8.16 + 8k um (34 straps), y = 2.12 to 139.90 um
 cell rails                        M1 and M2, 18 nm wide on the 0.54 um row pitch
 memory grid                       M8 horizontal, 1.6 um wide, 3.4 um apart, 10 um
                                   pitch, offset 1 um, and M5 vertical, 0.216 um
@@ -214,10 +221,10 @@ memory grid                       M8 horizontal, 1.6 um wide, 3.4 um apart, 10 u
 The specification allows 3% static IR drop per rail inside the block,
 measured from the M9 straps with ideal supplies. That is the block's share
 of the chip's budget, and the drop of the chip grid down to the M9 straps
-adds to it. The closing run (commit 77cc5a9) drops 1.38% at worst, with the
-memories at the specification's stated power, an estimate because it rests
-on those figures. The first routed layout, with the earlier grid, dropped
-8.66%.
+adds to it. The release run drops 1.38% (9.63 mV, VSS) and 1.03% (7.23 mV,
+VDD) at worst, with the memories at the specification's stated power, an
+estimate because it rests on those figures. The first routed layout, with
+an earlier grid, dropped 8.66%.
 
 Test
 ----
@@ -229,16 +236,46 @@ runs from ``scan_in[i]`` to ``scan_out[i]``.
 ============ ============ =============== =====================================
 chains       length       output          lockup latch
 ============ ============ =============== =====================================
-0, 3, 6, 9,  826 flops    not inverted    in chains 3 and 6
-12
-others       825 flops    inverted        in chains 2, 4 and 5
+0, 5, 10     826 flops    not inverted    in chain 5
+others       825 flops    inverted        in chains 2, 3, 4, 6 and 7
 ============ ============ =============== =====================================
 
 The scan flip-flops have only an inverted output, so a chain of odd length
 inverts the shifted data. The lockup latches sit where a chain passes from
 ``fabric_clk`` to ``core_clk`` flip-flops. A full load or unload takes 826
-shift cycles. All 16 chains were shifted through in a simulation of the
-first routed netlist.
+shift cycles. The chain lengths and latches are those that ``make
+check-chains`` read from the release layout, and all 16 chains were shifted
+through in a simulation of its netlist (``make scan-shift`` in the release
+run).
+
+Known weaknesses of release 1.1
+-------------------------------
+
+The release layout passes sign-off and every project check. These are its
+known weaknesses, with the figures of the release run:
+
+- Port registers lie within 28.8 ps of the mean arrival at SS, 1.2 ps
+  inside the specification's 30 ps. That is reached only because the
+  routed repair moves one port register,
+  ``backend.subdecoder[11].unit.path_metrics[37]``, onto a leaf buffer of
+  its own (from +32.3 ps of the mean to +20.1 ps). The worst are now the
+  two stages of ``bridge_reset_sync``.
+- The clock gate of ``backend.subdecoder[11]`` drives level-2 nets of
+  about 13 leaf buffers over about 60 um each. The one probed in the
+  release layout has 69.4 ps of slew at SS at its slowest input pin, and
+  the gate's 54 leaves lie between +12.8 and +46.9 ps of the mean arrival
+  (run records, Release 1.1).
+- The netlist holds 12,790 hold buffers, 11% of its 115,805 logic cells.
+  Of them, 9,521 lead only to scan inputs, where a flip-flop's output drives
+  the next one's scan input directly, and another 770 to scan inputs and
+  logic.
+- Clock skew is 98.7 ps, a tenth of the period, because the gated branches
+  arrive about 100 ps ahead of the ungated register leaves.
+- The mean clock arrival written beside the timing models, the reference
+  of the hand-off SDC's port delays, is 343.3 ps at SS for ``core_clk``,
+  28 ps below sign-off's 371.3 ps (Clocks). The cause was not traced.
+  Chip timing with the timing models does not depend on it; flat timing
+  with the netlist and the hand-off SDC does.
 
 Hand-off views
 --------------
@@ -282,8 +319,9 @@ cell, when the pins of the abstract or of either timing model differ from the
 netlist's ports, when the abstract has no M9 supply pins, when a SPEF misses a
 net of the netlist, when an SDC lacks one of the clocks, when a timing model
 states another corner, and when a port arc of a timing model does not fit
-the port budget at its corner. On the first routed layout it fails on 40
-``tx_out`` bits (Hand-off views of the first routed layout).
+the port budget at its corner. On the release layout it passes (Clocks
+gives the tightest arcs); on the first routed layout it failed on 40
+``tx_out`` bits.
 
 Caveats
 ~~~~~~~
@@ -298,8 +336,8 @@ The timing models hold the function mode only (``scan_en`` and
 ``test_mode`` at 0), so they have no scan arcs. Shift timing at the chip
 level uses the netlist with its SPEF and ``turmeric_shift.sdc``. The models
 list VDD and VSS as input pins without capacitance, which the chip level
-must tie to its supplies or ignore. Their cell area (21,937 um2 in the first
-routed layout) is the sum of the cell areas, while the outline in the
+must tie to its supplies or ignore. Their cell area (22,046.9 um2 in the
+release layout) is the sum of the cell areas, while the outline in the
 abstract is 39,726 um2.
 
 The models carry no on-chip variation, so the chip level applies its own to

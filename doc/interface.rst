@@ -77,6 +77,17 @@ check. In ``shift`` mode both clocks run at 10 ns and every port, the reset
 pins included, is held to 40% of the period. Minimum delays are 0. Ports
 are driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 
+In the layout of release 1.1 the mean clock arrival over all registers,
+from which the budgets count, is 371.3 ps at SS and 224.1 ps at FF for
+``core_clk``, and 147.3 ps and 85.7 ps for ``fabric_clk``. Every port
+register lies within 28.8 ps of its clock's mean at every corner, against
+the specification's 30 ps. The hand-off check found each port arc of the
+timing models within its budget, the tightest at SS being ``in_ready``
+(430.3 ps of 570 ps clock-to-output) and ``out_valid`` (420.8 ps of
+520 ps). These figures come from sign-off and the hand-off check of the
+release run and rest on the abstract memory views, so they are estimates;
+the integration notes (Integration notes, Clocks) give them per corner.
+
 Sample input
 ------------
 

@@ -57,8 +57,16 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       base, clone, 8 threads
 24    0734924, make signoff,     ECO route    15.1      0         4.9    0         0     15,314     eco_routed
       clean clone, 8 threads
+25    b7006da, make signoff,     ECO route    15.1      0         4.9    0         0     15,314     release_1_1
+      clean clone beside the
+      locked limits, 8 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
+Run 25 is the release run of release 1.1: ``make signoff`` from a clean
+clone of commit b7006da, whose flow inputs equal 0734924's, placed beside
+the locked limits. It rebuilt run 24's routed and final databases byte for
+byte and ends SIGNOFF PASS with 29 checks (lock among them), and
+``signoff run --release`` on its layout passes too.
 Run 24 is ``make signoff`` from a clean clone of commit 0734924, routed
 repair included: SIGNOFF PASS (28 checks), and every project check passes,
 port skew at 28.8 ps against the specification's 30. Its base flow rebuilt

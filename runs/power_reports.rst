@@ -1,13 +1,18 @@
-Power reports of the first routed layout
-========================================
+Power reports of release 1.1
+============================
 
-The three power runs of the released layout (commit 57ce53f, base variant,
-first routed run in signoff_first) were made by sign-off's power check at TT
-in the function mode, with the activity of a zero-delay gate-level run of the
-bench: the sustained workload (full load), ``in_valid`` on half the cycles
-(half load) and ``in_valid`` low with the transmit bus at full activity
-(idle). Power is averaged over the steady window that each bench run prints
-(``steady_start_ns`` to ``steady_end_ns``), not over the whole run.
+The three power runs of release 1.1's layout (run 25, ``make signoff`` of a
+clean clone of commit b7006da, eco variant) were made by sign-off's power
+check at TT in the function mode, inside that run's ``make check-power``,
+with the activity of a zero-delay gate-level run of the bench: the
+sustained workload (full load), ``in_valid`` on half the cycles (half load)
+and ``in_valid`` low with the transmit bus at full activity (idle). Power
+is averaged over the steady window that each bench run prints
+(``steady_start_ns`` to ``steady_end_ns``), not over the whole run. The
+tables below are the output of ``make power-report`` on those three runs.
+The first routed layout's tables (commit 57ce53f), which these replace,
+had half load at 72.79% and the macros at 10.8 and 8.5 mW, because the
+macro views then still carried their Liberty power groups.
 
 Totals
 ------
@@ -16,91 +21,88 @@ Totals
 load      window (ns)        total mW  macros mW    standard cells   share
                                        (estimate)   mW
 ========= ================== ========= ============ ================ ========
-full      1,393 to 3,953     149.25    85.97        63.28            100%
-half      1,981 to 6,461     132.06    86.00        46.06            72.79%
-idle      43 to 3,043        91.97     85.82        6.15             9.72%
+full      1,393 to 3,637     116.48    47.15        69.32            100%
+half      1,981 to 6,355     90.16     47.09        43.07            62.13%
+idle      43 to 3,043        52.54     47.00        5.54             8.00%
 ========= ================== ========= ============ ================ ========
 
 The share is standard-cell power against full load, the figure that the
-specification limits to 65% at half load and 16% at idle. Half load misses
-its limit (power_ratios). The full-load window is 2,560 ns, output frames 2
-to 12, which is also sign-off's ``workload_ns``.
+specification limits to 65% at half load and 16% at idle; both are met
+(``make check-power``: idle 8.00%, half 62.13%, PASS).
 
 Standard cells by unit
 ----------------------
 
-The table is made by ``make power-report`` from the instance table of each
-run. Cells are grouped by their unit in the hierarchy. Cells that synthesis
-or repair left without a hierarchical name (100,174 of the 115,278 logic
-cells) join the unit that most of their loads belong to, or failing that the
-unit of their drivers. Clock buffers are counted with the unit whose gated clock they
-drive, and the root tree that feeds the gates and the ungated registers is
-the trunk. The half and idle columns give each unit's power as a share of
-its own full-load power.
+Cells are grouped by their unit in the hierarchy. Cells that synthesis or
+repair left without a hierarchical name join the unit that most of their
+loads belong to, or failing that the unit of their drivers. Clock buffers
+are counted with the unit whose gated clock they drive, and the root tree
+that feeds the gates and the ungated registers is the trunk. The half and
+idle columns give each unit's power as a share of its own full-load power.
 
-=================================== ======== ======== ======== ======== ========
-unit                                 full mW  half mW  idle mW     half     idle
-=================================== ======== ======== ======== ======== ========
-backend.subdecoder                     31.99    19.97     0.26      62%       1%
-clock tree, backend.subdecoder          9.17     5.75     0.01      63%       0%
-frontend.canceller                      6.10     5.85     0.02      96%       0%
-passthrough                             4.53     4.53     4.53     100%     100%
-backend.transpose                       1.69     0.99     0.00      58%       0%
-frontend.adaptation                     1.68     1.53     0.01      91%       1%
-clock tree, frontend.canceller          1.43     1.75     0.00     123%       0%
-clock tree, trunk                       1.28     1.28     1.28     100%     100%
-backend.history                         1.18     0.84     0.00      71%       0%
-frontend.block_buffer                   0.92     1.20     0.00     130%       0%
-clock tree, frontend.adaptation         0.75     0.60     0.00      80%       0%
-clock tree, backend.transpose           0.62     0.36     0.00      57%       0%
-frontend.framing                        0.43     0.31     0.00      73%       0%
-clock tree, backend.history             0.40     0.40     0.00     100%       0%
-backend.reorder                         0.27     0.16     0.00      61%       0%
-backend.output_port                     0.26     0.15     0.00      58%       0%
-clock tree, frontend.framing            0.18     0.13     0.00      72%       0%
-backend.control                         0.18     0.11     0.00      63%       0%
-clock tree, backend.output_port         0.08     0.05     0.00      57%       0%
-clock tree, backend.control             0.05     0.04     0.00      65%       0%
-clock tree, backend.reorder             0.03     0.03     0.00     100%       0%
-clock tree, frontend.block_buffer       0.02     0.02     0.00      81%       2%
-registers                               0.02     0.02     0.01     102%      35%
-reset synchronizers                     0.01     0.01     0.01     104%      71%
-bus_bridge                              0.01     0.01     0.00      97%      83%
-standard cells                         63.28    46.06     6.15      73%      10%
-=================================== ======== ======== ======== ======== ========
+.. code-block:: text
 
-The sub-decoders, the back end and their clock branches follow the frames
-(about 60% at half load, where half load delivers 57% of the full-load
-frames), while the canceller stays at 96%, its clock branches at 123% and
-the block buffer at 130%. Had those three units followed the frames, half
-load would draw 4.0 mW less, against the 4.9 mW by which it exceeds 65% of
-full load. At idle only the pass-through
-(4.53 mW) and the clock trunk (1.28 mW) remain, which is the fixed share of
-both ratios.
+   =================================== ======== ======== ======== ======== ========
+   unit                                 full mW  half mW  idle mW     half     idle
+   =================================== ======== ======== ======== ======== ========
+   backend.subdecoder                     36.86    21.31     0.37      58%       1%
+   clock tree, backend.subdecoder         10.05     5.83     0.01      58%       0%
+   frontend.canceller                      6.85     4.12     0.03      60%       0%
+   passthrough                             3.80     3.80     3.80     100%     100%
+   frontend.adaptation                     1.78     1.13     0.01      64%       1%
+   backend.transpose                       1.77     1.01     0.01      57%       1%
+   clock tree, frontend.canceller          1.75     1.06     0.00      61%       0%
+   clock tree, trunk                       1.38     1.39     1.29     100%      94%
+   backend.history                         1.01     0.62     0.00      61%       0%
+   clock tree, frontend.adaptation         0.90     0.54     0.00      60%       0%
+   clock tree, backend.transpose           0.61     0.34     0.00      56%       0%
+   frontend.framing                        0.58     0.37     0.00      63%       0%
+   frontend.block_buffer                   0.51     0.57     0.00     111%       1%
+   clock tree, backend.history             0.37     0.28     0.00      76%       0%
+   backend.output_port                     0.26     0.15     0.00      58%       0%
+   clock tree, frontend.framing            0.21     0.14     0.00      65%       0%
+   backend.reorder                         0.20     0.12     0.00      62%       0%
+   backend.control                         0.18     0.11     0.00      59%       1%
+   clock tree, backend.output_port         0.08     0.05     0.00      58%       0%
+   clock tree, backend.control             0.05     0.03     0.00      61%       0%
+   clock tree, backend.reorder             0.04     0.04     0.00     100%       0%
+   clock tree, frontend.block_buffer       0.02     0.02     0.00      75%       2%
+   registers                               0.02     0.02     0.01      94%      39%
+   bus_bridge                              0.01     0.01     0.00      73%      38%
+   reset synchronizers                     0.01     0.01     0.01     100%      99%
+   standard cells                         69.32    43.07     5.54      62%       8%
+   =================================== ======== ======== ======== ======== ========
+
+Half load delivers 57% of the full-load frames, and most units now follow
+the frames (56% to 65%); the block buffer (111%) and the pass-through and
+trunk (100%) do not. At idle only the pass-through (3.80 mW) and the clock
+trunk (1.29 mW) remain, which is the fixed share of both ratios.
 
 Macros
 ------
 
-The memories have abstract views, so their power is an estimate. Each figure
-is the internal power that the macro's Liberty view gives for its clock and
-accesses, plus the power that the specification states for the macro (8 mW
-for a 256 x 128, 3 mW for a two-port macro), as sign-off counts them. The
-Liberty part is almost constant, because the macro clocks run in every
-cycle, so the macro power hardly depends on the load.
+The memories have abstract views, so their power is an estimate. The flow
+gives sign-off Liberty views of the macros without their power groups, so
+each macro counts the power that the specification states for it (8 mW for
+a 256 x 128, 3 mW for a two-port macro) plus the switching power of the nets
+that it drives, which OpenSTA counts with the driving instance (at most
+0.05 mW here).
 
-================================================= ==================== ======== ======== ========
-macro (estimate)                                  cell                  full mW  half mW  idle mW
-================================================= ==================== ======== ======== ========
-backend.history.ram0                              fakeram_256x128         10.83    10.83    10.82
-backend.history.ram1                              fakeram_256x128         10.87    10.85    10.82
-backend.reorder.ram0.deep                         fakeregfile_128x64       8.52     8.51     8.51
-backend.reorder.ram1.deep                         fakeregfile_128x64       8.51     8.51     8.51
-frontend.adaptation.accumulators.shallow          fakeregfile_64x64        8.54     8.55     8.51
-frontend.block_buffer.frame_memory[0].memory      fakeram_256x128         10.85    10.84    10.82
-frontend.block_buffer.frame_memory[1].memory      fakeram_256x128         10.83    10.83    10.82
-frontend.canceller.delay_line[0].memory.shallow   fakeregfile_64x64        8.51     8.54     8.51
-frontend.canceller.delay_line[1].memory.shallow   fakeregfile_64x64        8.51     8.54     8.51
-================================================= ==================== ======== ======== ========
+.. code-block:: text
+
+   ================================================= ==================== ======== ======== ========
+   macro (estimate)                                  cell                  full mW  half mW  idle mW
+   ================================================= ==================== ======== ======== ========
+   backend.history.ram0                              fakeram_256x128          8.01     8.01     8.00
+   backend.history.ram1                              fakeram_256x128          8.05     8.03     8.00
+   backend.reorder.ram0.deep                         fakeregfile_128x64       3.01     3.00     3.00
+   backend.reorder.ram1.deep                         fakeregfile_128x64       3.00     3.00     3.00
+   frontend.adaptation.accumulators.shallow          fakeregfile_64x64        3.03     3.02     3.00
+   frontend.block_buffer.frame_memory[0].memory      fakeram_256x128          8.04     8.02     8.00
+   frontend.block_buffer.frame_memory[1].memory      fakeram_256x128          8.01     8.00     8.00
+   frontend.canceller.delay_line[0].memory.shallow   fakeregfile_64x64        3.00     3.00     3.00
+   frontend.canceller.delay_line[1].memory.shallow   fakeregfile_64x64        3.01     3.00     3.00
+   ================================================= ==================== ======== ======== ========
 
 Script
 ------

@@ -13,30 +13,31 @@ flat block, `turmeric`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 ![routed turmeric](doc/images/final.png)
 
 The picture is the routed layout of run 24 (runs/, eco_routed), `make
-signoff` from a clean clone, with the M8 and M9 straps left out: macros in
-light green with their names, signal wiring on M2 to M7, the transmit bus
-as the column east of the middle, pins at the edges.
+signoff` from a clean clone; run 25, the release run of release 1.1,
+rebuilt the same layout byte for byte (runs/, release_1_1). The M8 and M9
+straps are left out: macros in light green with their names, signal wiring
+on M2 to M7, the transmit bus as the column east of the middle, pins at the
+edges.
 
-The design is **signed off** by `signoff` on its newest layout, and every
-project check passes on it; its timing, power and IR figures rest on the
-abstract SRAM views and are estimates. Run 24 was `make signoff` at eight threads in a
-clean clone of commit 0734924 (the base flow, the routed repair, the
-hand-off views, `signoff run`, the own checks, the scan shift and the
-four-state reset check, 298 minutes, exit status 0). It ends **SIGNOFF PASS** (28 checks
-passed; lock, frozen, antenna, rebuilt, levels and faults not applicable,
-the lock check because the clone lies outside the project's folder;
-`signoff run --only lock` in the working checkout passes), and port skew is
-28.8 ps against the specification's 30 ps. The later commits change only
-documents, the pictures and the `make clock-probes` target, which `make
-signoff` does not run. `signoff/pending` is removed, since no item is open.
-The layout of release 1.0 is the earlier closing run's (runs/,
-signoff_closing); run 24's layout is not released. The RTL changed once
-after its freeze at 4786bff, for half-load power (runs/, power_half_rtl).
+The design is **signed off** by `signoff`, and every project check passes
+on the signed-off layout; its timing, power and IR figures rest on the
+abstract SRAM views and are estimates. That layout is **release 1.1**
+(below): run 25 was `make signoff` at eight threads in a clean clone of
+commit b7006da beside the locked limits (the base flow, the routed repair,
+the hand-off views, `signoff run`, the own checks, the scan shift and the
+four-state reset check, 303 minutes, exit status 0). It ends **SIGNOFF PASS**
+with 29 checks passed (frozen, antenna, rebuilt, levels and faults not
+applicable), and `signoff run --release` on the same layout also ends
+SIGNOFF PASS. Port skew is 28.8 ps against the specification's 30 ps. The
+RTL changed once after its freeze at 4786bff, for half-load power (runs/,
+power_half_rtl). DRC is read on sampled windows: each `signoff` draw runs
+the kit's deck on 84 of the die's 420 windows (see Release 1.1).
 
 ## Targets and results
 
-Figures come from run 24 (`make signoff` in a clean clone of commit
-0734924 at eight threads; runs/, eco_routed). Timing, power and IR drop
+Figures come from run 25, the release run of release 1.1 (`make
+signoff` in a clean clone of commit b7006da at eight threads; runs/,
+release_1_1). Timing, power and IR drop
 rest on the abstract SRAM views (typical timing only, derated by 10%; power
 as the specification states it), so those figures are estimates.
 
@@ -62,8 +63,10 @@ as the specification states it), so those figures are estimates.
 | hand-off views | every view read back | pass | `make handoff` |
 
 Power on the sustained window was 116.5 mW, of which 47.2 mW are the
-memories' stated estimates (runs/, power_reports has the first layout's
-table by unit).
+memories' stated estimates; half load drew 90.2 mW and idle 52.5 mW
+(runs/, power_reports, with the tables by unit and by memory of the
+release layout). The final netlist holds 12,790 hold buffers, and
+sign-off's clock skew is 98.7 ps.
 
 ## Release 1.0
 
@@ -73,11 +76,44 @@ signoff` and `make handoff` of that commit were run from a clean clone, and
 release bars allow nothing open. The release is **not signed off**. Open
 items, each with its figure: setup -31.0 ps at SS, hold -2.8 ps at FF (both
 modes), port skew 76.3 ps (50 ps in `signoff`, 30 ps in the specification),
-clock slew 120 ps at TT, pin slew 442 ps on 75 pins. The later layout of
-run 19 is not released; `runs/signoff.csv` now holds that run's record, so
-the record check compares against run 19, not the release. Run 24's layout
-passes sign-off, but no release has been cut from it: `signoff run
---release` has not been run on it.
+clock slew 120 ps at TT, pin slew 442 ps on 75 pins.
+
+## Release 1.1
+
+Release 1.1 is the layout of run 25, `make signoff` at eight threads in a
+clean clone of commit b7006da, whose flow inputs equal those of commit
+0734924 (run 24) apart from the `make clock-probes` target, which `make
+signoff` does not run, and the removed pending list (runs/, release_1_1).
+It rebuilt run 24's layout byte for byte: `base/5_2_route.odb` has MD5
+2d1c35eab4d01dcb1357cba146e3e642 and `eco/6_final.odb`
+4ba64a311deb710ffdb17ce2f5eee62c.
+
+- `make signoff`: **SIGNOFF PASS**, 29 checks passed (lock among them, the
+  clone lying beside the locked limits; frozen, antenna, rebuilt, levels and
+  faults not applicable), and every own check, the scan shift and the
+  four-state reset check pass; 303 minutes, exit status 0.
+- `signoff run --release` on the same layout: **SIGNOFF PASS**, 29 checks
+  passed, nothing open. The release is **signed off**.
+- `signoff run --record` on the same layout wrote `runs/signoff.csv`
+  (SIGNOFF PASS, 28 checks passed, record not compared), which replaces
+  run 19's record.
+- DRC is read on sampled windows: each draw runs the kit's deck on 84 of
+  the die's 420 windows. Besides the default draw, four more draws
+  (`--only drc` with seeds 31, 47, 59 and 73) passed with 0 violations
+  each; no run read every window.
+- Hand-off views, built by `make handoff` in the release run and read back
+  by its check (pass): `turmeric.gds`, `turmeric.lef`, `turmeric.v`,
+  `turmeric_ss.lib`, `turmeric_ff.lib`, `turmeric_ss_clocks.txt`,
+  `turmeric_ff_clocks.txt`, `turmeric_ss.spef`, `turmeric_ff.spef`,
+  `turmeric.sdc` and `turmeric_shift.sdc` (doc/integration.rst, Hand-off
+  views). The memories' GDS cells are empty, and the chip level supplies
+  their layout.
+- Power by load and unit: runs/, power_reports, from the release layout.
+- Known weaknesses, stated in the integration notes (Known weaknesses of
+  release 1.1): port registers 1.2 ps inside the 30 ps bar, reached by the
+  routed repair's register move; the `backend.subdecoder[11]` gate's
+  subtree with 77 to 92 ps of slew at SS on its level-2 nets; 12,790 hold
+  buffers, most on scan inputs; clock skew of 98.7 ps.
 
 ## Tools
 
