@@ -105,14 +105,17 @@ It rebuilt run 24's layout byte for byte: `base/5_2_route.odb` has MD5
   by its check (pass): `turmeric.gds`, `turmeric.lef`, `turmeric.v`,
   `turmeric_ss.lib`, `turmeric_ff.lib`, `turmeric_ss_clocks.txt`,
   `turmeric_ff_clocks.txt`, `turmeric_ss.spef`, `turmeric_ff.spef`,
-  `turmeric.sdc` and `turmeric_shift.sdc` (doc/integration.rst, Hand-off
+  `turmeric.sdc` and `turmeric_shift.sdc` (Integration notes, Hand-off
   views). The memories' GDS cells are empty, and the chip level supplies
   their layout.
 - Power by load and unit: runs/, power_reports, from the release layout.
 - Known weaknesses, stated in the integration notes (Known weaknesses of
   release 1.1): port registers 1.2 ps inside the 30 ps bar, reached by the
   routed repair's register move; the `backend.subdecoder[11]` gate's
-  subtree with 77 to 92 ps of slew at SS on its level-2 nets; 12,790 hold
+  subtree, whose level-2 nets drive about 13 leaf buffers each (69.4 ps of
+  slew at SS on the one probed) and whose 54 leaves lie between +12.8 and
+  +46.9 ps of the mean; the hand-off files' mean clock arrival, 28 ps below
+  sign-off's at SS; 12,790 hold
   buffers, most on scan inputs; clock skew of 98.7 ps.
 
 ## Tools
