@@ -5,43 +5,6 @@ source $::env(TURMERIC_HOME)/flow/clock_procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# lockup latches
-# each latch joins the leaf net of the flop that launches into it and sits
-# beside that flop, like any other sink of that leaf
-set latches 0
-foreach inst [$block getInsts] {
-  if {![string match scan_lockup_* [$inst getName]]} {
-    continue
-  }
-  set flop ""
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [tree_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match SDFH* $master]} {
-      set flop [$driver getInst]
-      break
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {$flop eq ""} {
-    error "cts_post: no launching flop in front of [$inst getName]"
-  }
-  set clock_pin [$inst findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [[$flop findITerm CLK] getNet]
-  lassign [$flop getLocation] x y
-  $inst setLocation $x $y
-  incr latches
-}
-puts "cts_post: $latches lockup latches on the leaf nets of their launching flops"
-
 # flops on branch nets
 # the tree builder leaves a few flops on a net that also drives many leaf
 # buffers, and such a net spans the whole branch: in the closing run two of
@@ -239,6 +202,11 @@ global_connect
 estimate_parasitics -placement
 
 source $::env(TURMERIC_HOME)/flow/cts_ports.tcl
+
+# scan chains in tree order, and the long scan wires that this leaves buffered
+source $::env(TURMERIC_HOME)/flow/scan_order.tcl
+estimate_parasitics -placement
+repair_design_helper
 
 # the port budgets count from the mean arrival, which the moves above changed
 source $::env(TURMERIC_SDC)
