@@ -48,16 +48,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# a port buffer is kept only where it drives the port alone. Repair may have
+# shared the old chain's last net with logic, and that net keeps the port's
+# name: it is renamed, since the netlist would otherwise join the logic to
+# the port again
 set scan_outputs {}
 for {set index 0} {$index < $chain_count} {incr index} {
   set bterm [$block findBTerm "scan_out\[$index\]"]
-  set driver [driver_of [$bterm getNet]]
-  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set net [$bterm getNet]
+  set driver [driver_of $net]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
+      [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
     set sink [[$driver getInst] findITerm A]
+    $sink disconnect
   } else {
     set sink $bterm
+    $sink disconnect
+    if {[$net getName] eq [$bterm getName]} {
+      $net rename "scan_out_${index}_logic"
+    }
   }
-  $sink disconnect
   lappend scan_outputs $sink
 }
 set removed 0
