@@ -77,7 +77,7 @@ signoff: macro-views
 	$(MAKE) --no-print-directory handoff >$(BUILD)/logs/handoff.log 2>&1 || { echo "hand-off views failed"; status=1; }; \
 	signoff run signoff/turmeric.toml --out $(BUILD)/signoff/turmeric -j $(RELEASE_CORES) >$(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/logs/signoff.log; \
-	for check in own-checks scan-shift reset-x; do \
+	for check in own-checks tree-targets scan-shift reset-x; do \
 	  $(MAKE) --no-print-directory $$check >$(BUILD)/logs/$$check.log 2>&1 || { echo "$$check failed"; status=1; }; \
 	  tail -1 $(BUILD)/logs/$$check.log; \
 	done; \

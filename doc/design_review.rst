@@ -134,3 +134,148 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Words are discarded until ``in_sof`` whenever a frame start is due,
        and an early ``in_sof`` abandons the partial frame.
      - ``framing``, ``core_reset``
+
+Clock tree and scan order
+-------------------------
+
+The changed clocking plan (a rebuild and balancing of the gated branches,
+the scan order after the tree, the port-register steps and the targets of
+the clock tree) was read against the requirements alone and worked through
+with the plan's own figures before the changes were built. The rebuild was
+then tried at the clock tree and not adopted. Each row gives
+the failing case, its severity, the change or the reason for none, and the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - C1
+     - The steps cannot reach 20 ps at every corner with no register moved:
+       the port step stops at 15 ps at SS, routing moved registers by up to
+       11 ps, and the routed move only acts beyond 29 ps and keeps the
+       candidate that shifts a register least (+32 ps goes to +24 ps).
+     - serious
+     - Open. The rebuild of the gated branches, which brought the port
+       registers within 18 ps at SS before repair, is not adopted (C9). The
+       routed move stays as a last resort, and a move fails the target.
+     - ``make tree-targets`` (sign-off's worst corner, moves read from the
+       repair's log)
+   * - C2
+     - A reset synchronizer's stages shift data, and an asserting level in
+       the last stage would clear every flip-flop that it resets.
+     - none
+     - No fault. Every flip-flop other than the synchronizers takes the
+       synchronized reset through its D logic, which shift ignores, and
+       ``test_mode`` bypasses the synchronizers in shift.
+     - ``make scan-shift`` (all 16 chains)
+   * - C3
+     - Every balancing step is judged at SS, and paths whose FF to SS ratio
+       runs from 0.557 to 0.628 put a register accepted at +15 ps at SS
+       22.6 ps late at FF.
+     - moderate
+     - Open. The port step is judged at SS, and TT is read only by
+       sign-off, whose worst corner the target check takes.
+     - ``make tree-targets`` (worst of SS, TT and FF)
+   * - C4
+     - The port step runs after the memories are clocked, and removing a
+       25 ps delay buffer takes 25 ps from the write setup and enable setup
+       of everything below it.
+     - moderate
+     - Kept. The step moves few buffers once the rebuild has balanced the
+       port leaves, and timing repair with the memory pins follows it.
+     - sign-off slack at the memory and gate pins
+   * - C5
+     - The delay lines' clocks in the memory table miss hold by up to
+       191 ps and setup by 13 ps on one net, which repair cannot close with
+       hold buffers alone and which costs up to 2,560 buffers.
+     - moderate
+     - The table is the closing run's. The selection keeps the net with the
+       best balance of hold and setup, and the hold buffers that it leaves
+       count against the 4,000 of the target.
+     - ``make tree-targets``, sign-off slack
+   * - C6
+     - The walk steps from the earliest flip-flop of one leaf to the latest
+       of the next, and each of at least 880 leaf changes loses 10 to 15 ps
+       of derate.
+     - moderate
+     - The walk sorts on early arrival at FF, and most leaf changes are
+       between sibling leaves that share all but their leaf buffers. On
+       release 1.1's placement 222 of 13,203 scan inputs lay within the
+       12 ps margin before repair, against 6,336.
+     - runs/, cts_scan_order
+   * - C7
+     - Balancing delay above the gates toggles at idle, and each added mW of
+       ungated clock power raises the idle ratio by 1.2 points and counts
+       against the full-load target.
+     - moderate
+     - Accepted as a cost. The idle and half-load ratios keep their limits
+       and full-load power its target.
+     - ``make check-power``, ``make tree-targets``
+   * - C8
+     - The stated register-to-register budget of 900 ps of logic and wire
+       leaves out the 5% late derate and the clock-to-output and setup.
+     - minor
+     - The budget is restated (920 ps for the whole path, about 850 ps of
+       logic and wire).
+     - sign-off slack
+   * - C9
+     - A rebuilt gate drives its flip-flops through three buffer levels, so
+       its enable, checked at the gate's clock pin, has 75 to 100 ps less
+       than a register path with the same logic.
+     - moderate
+     - The rebuild was tried at the clock tree and is not adopted: it added
+       about 510 clock buffers and 92 ps of insertion delay, and hold repair
+       needed 4,802 buffers against 2,915 without it.
+     - runs/, cts_scan_order
+   * - C10
+     - After the routed repair every wire is removed and the block routed
+       again with no extraction before fill, so a path repaired to +10 ps
+       can end at -1 ps.
+     - moderate
+     - No change. Sign-off extracts the final route and checks hold, slew
+       and port skew on it, and the repair's margins come from routed runs.
+     - sign-off slack and clocks
+   * - C11
+     - The accumulator update is not one three-operand addition, because
+       the shift of a difference is not the difference of the shifts.
+     - minor
+     - The RTL already adds the carry-in from a zero detect over the low mu
+       bits. The specification now states the exact form.
+     - ``adaptation`` bench runs, mutants
+   * - C12
+     - The walk can separate a synchronizer's first stage from its second.
+     - minor
+     - No fault. The stitch keeps the second stage right behind the first
+       as one unit, and the wording says so.
+     - scan order's own line in the clock-tree log; no script checks it
+   * - C13
+     - The memory buffers are hung after the balancing rounds and load nets
+       whose delay chains were tuned without them.
+     - minor
+     - No change, since the balancing rounds are not adopted (C9). Each
+       memory adds one buffer input and a stub of at most 50 um.
+     - sign-off clock skew, ``make tree-targets``
+   * - C14
+     - ``scan_en`` is timed in no mode, since shift holds it at 1.
+     - minor
+     - Outside this change. Listed among the known weaknesses.
+     - none
+   * - C15
+     - The plan says that sign-off limits no fanout, while the requirements
+       list fanout among sign-off's checks.
+     - minor
+     - Outside this change. Sign-off's electrical check reads slew and
+       capacitance against the Liberty limits and reported no fanout item in
+       release 1.1's run. The flow keeps every net to 24 loads.
+     - sign-off electrical
+   * - C16
+     - The specification names commits and runs beside its figures.
+     - minor
+     - No change. A figure names the run that made it.
+     - none

@@ -292,7 +292,9 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run
 at 100 MHz from one tester source. All flip-flops become scan flip-flops
 (SDFH, QN only, so chains invert) on 16 chains whose lengths lie within 10%
 of each other. A chain that passes between the two clocks passes a lockup
-latch.
+latch. The chains are stitched in the clock tree's order once the tree is
+built (see Clock tree below), so their membership and order are free and
+are read from the netlist.
 
 Memories
 --------
@@ -528,8 +530,10 @@ Clocks and timing
 ``core_clk`` runs at 1.0 ns at SS (0.63 V, 100 C), with hold also met at FF.
 Setup uncertainty is 30 ps and hold uncertainty 10 ps, with 5% early and late
 derates on cells and nets and 10% on the macros, whose views are typical
-only. A register-to-register path therefore has about 900 ps of logic and
-wire after the clock-to-output and setup of its registers.
+only. A register-to-register path therefore has about 920 ps for the
+clock-to-output, logic, wire and setup together (970 ps after uncertainty,
+less the 5% late derate), or about 850 ps of logic and wire, before the
+derate on the part of the clock paths that the two registers do not share.
 
 ``fabric_clk`` runs at 2.5 ns with 75 ps setup and 10 ps hold uncertainty.
 The paths between the clocks are bounded by ``set_max_delay`` of 1.0 ns with
@@ -547,8 +551,11 @@ The planned critical paths are the add-compare-select loop and the
 reference select with the branch metrics in the sub-decoders, and the
 accumulator update loop in the adaptation. The loop compares all six
 candidate pairs of a state at once by the sign of their 10-bit difference.
-The accumulator update is one three-operand addition, because the low 16 bits
-of ``y << 16`` are zero.
+The accumulator update is one three-operand addition with a carry-in.
+Because the low 16 bits of ``y << 16`` are zero and mu is below 16,
+``((y << 16) - acc) >>> mu`` equals ``((y << 16) >>> mu) + ~(acc >>> mu)``,
+plus one when the low mu bits of ``acc`` are zero, so the loop also holds a
+zero detect over those bits.
 
 In ``shift`` both clocks run at 10 ns from one tester source, so the two
 domains are timed together there, and every port is held to 40% of the
@@ -583,6 +590,18 @@ wrapper's ICGx1 (RVT) to ICGx4 (LVT) before the tree is built, because the
 small gate's slow edge added about 100 ps to every gated branch. The builder
 balances the gated branches against the ungated flip-flops with delay
 buffers.
+
+The builder stops splitting a branch at 15 sinks, so below a sub-decoder's
+gate a bottom net drives 9 to 19 leaf buffers over 60 to 120 um, with up to
+290 ps of slew at SS, and the leaf buffers of one gate see their inputs
+80 ps apart. Its tap points on the trunk leave the gates' group means 90 ps
+apart, and the flip-flops' arrivals spread over 170 ps at SS. The builder's
+own options do not change this. A rebuild of the gated branches below their
+gates, with every gate moved to a balanced tap, brought the port registers
+within 18 ps of the mean at SS and halved the spread, but added about 510
+clock buffers and 92 ps of insertion delay, and hold repair then needed
+4,802 buffers at the clock tree against 2,915 without it. It is not part of
+the flow, and the builder's branches stand.
 
 The nine memories are held out of the tree builder, which would otherwise
 clock them from its tree of clock gates, ahead of the flip-flops. After the
@@ -635,7 +654,44 @@ level higher. A step is kept only if the port registers' spread beyond
 15 ps of the mean shrinks and no clock net's slew passes 45 ps at SS, and
 the delay buffers left without a load are removed. The constraints are then
 read again, since the mean has moved. Registers that share a branch with
-the port registers move with them, and timing repair follows.
+the port registers move with them.
+
+The chains are then stitched again in the tree's order. A flip-flop's QN
+drives the next one's SI directly, so a step onto a leaf that is clocked
+later misses hold, and with the derates a step between leaves of different
+branches loses a further 10 to 15 ps at FF. The placement-time chains ran
+through horizontal bands regardless of the tree, and before repair 6,336 of
+their 13,203 scan inputs lay within the 12 ps hold margin. The new order
+walks the tree from each clock's root: the flip-flops of a net first, by
+falling early arrival, then its subtrees, each as a whole and by falling
+mean early arrival. The fabric flip-flops lead, so one chain changes clock,
+through one lockup latch clocked from the leaf of the flip-flop that
+launches into it. The sequence is cut into 16 chains of equal length, never
+between a synchronizer's first stage and its second, which follows it
+wherever it sits in the tree, and the chains take
+the scan ports from west to east by the place of their first flip-flop. A
+step of more than 20 um gets a BUFx2 beside the launching flip-flop, so
+that the flip-flop's QN, which often also drives a critical path, does not
+drive the long wire. Slew is then repaired once more for the scan nets, and
+timing repair follows.
+
+The clock tree and the scan order are held to these targets, which are the
+design's own and come on top of the limits above:
+
+================================================ =========================
+target                                           release 1.1 (run 25)
+================================================ =========================
+at most 4,000 hold buffers in the final netlist  12,790
+port registers within 20 ps of the mean at SS,   28.8 ps at SS, through the
+TT and FF, with no register moved by the routed  routed repair's register
+repair                                           move
+standard-cell area below release 1.1's           15,314.4 um2
+full-load standard-cell power below release      69.32 mW
+1.1's
+================================================ =========================
+
+The idle and half-load ratios, the gating share and the SLVT share keep
+their limits.
 
 
 Routed repair

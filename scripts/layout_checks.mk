@@ -36,6 +36,15 @@ check-port-skew:
 check-chains:
 	$(CHECK_OPENROAD) scripts/check_chains.tcl
 
+# the clock tree's own targets, on the final layout once sign-off and
+# check-power have run
+ECO_LOG ?= $(FLOW_WORK)/logs/asap7/turmeric/eco/eco_repair.log
+
+.PHONY: tree-targets
+tree-targets:
+	$(PYTHON) scripts/check_tree_targets.py --netlist $(CHECK_RESULTS)/6_final.v --signoff $(SIGNOFF_REPORT) \
+	  --power $(CHECK_OUT)/power_workload/report.json --eco-log $(ECO_LOG)
+
 # signoff's power check on the final database, once per bench run. Its exit
 # status is left to the ratio script, which rejects a report without a passed
 # power check, and the folders are cleared so that no earlier report is read.

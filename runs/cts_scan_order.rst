@@ -1,0 +1,189 @@
+Clock tree trace and scan order after the tree
+==============================================
+
+Release 1.1's final netlist holds 12,790 hold buffers, and 9,521 of them
+lead only to scan inputs. Its clock tree spreads the flip-flops' arrivals
+over about 170 ps at SS, and the port registers reach the specification's
+30 ps only through the routed repair's register move. This record traces the
+tree that the builder makes and the hold misses that the chains cause, and
+gives the first fix, the scan order after the tree. All figures come from
+release 1.1's placement (run 25's ``3_place.odb``), eight threads,
+placement parasitics, and rest on the abstract SRAM views, so they are
+estimates. SS figures are late arrivals at the slow corner and FF figures
+early arrivals at the fast corner.
+
+Trace of the builder's tree
+---------------------------
+
+The builder's tree was written before any change of the post-tree hook
+(``clock_tree_synthesis`` with the flow's arguments, then legalization,
+memory clock pins left out), and read at the input and output of every
+clock gate and at every leaf. The builder reports 74 clock nets, clusters
+the 69 gates (it counts them with the macros) in groups of up to four over
+168 um on the root tree, and puts 59 delay buffers on the trunk:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 46 sinks.
+   [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 534 sinks.
+   [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 168.0 um.
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+   [INFO CTS-0036]  inserted 57 delay buffers
+
+=============================== ======= ================= ================= ============
+group                           flops   gate input (SS)   group means (SS)  spread in a
+                                                                            group (SS)
+=============================== ======= ================= ================= ============
+16 sub-decoder gates            451     226 to 329 ps     424 to 504 ps     69 ps mean,
+                                each                                        113 ps worst
+47 other core gates             2 to    174 to 375 ps     415 to 494 ps     up to 77 ps
+with flip-flops                 576
+ungated registers (behind 14    534     -                 463 ps            58 ps
+buffers)
+=============================== ======= ================= ================= ============
+
+The gated branches' lead at the gates' inputs, 90 to 290 ps ahead of the
+flip-flops, is the delay of each gate and its own subtree, and the builder
+balances it on purpose by the point at which it taps each gate. What it
+does not balance has two causes:
+
+- Inside a gate's subtree the builder's H-tree stops splitting a branch at
+  15 sinks, so a bottom net drives 9 to 19 leaf buffers over 60 to 120 um.
+  In ``backend.subdecoder[13]`` the net ``clknet_2_3_0`` drives 19 leaf
+  buffers over 79 um with 286 ps of slew, its leaf buffers' inputs arrive
+  at 452 to 485 ps against 406 to 427 ps on the gate's shortest bottom net,
+  and the slow edge adds 20 ps to each leaf buffer's own delay. The leaf
+  nets themselves are short (4 to 20 um, 3 to 15 flip-flops).
+- Between gates, the tap points on the trunk leave the group means 90 ps
+  apart.
+
+Over all 13,116 ``core_clk`` flip-flops, after the hook's flop and memory
+steps, the arrivals have a standard deviation of 26.8 ps at SS (18.4 at FF)
+and lie from -85.5 to +87.1 ps around the mean of 462.5 ps. The builder's
+``-balance_levels``, ``-sink_clustering_levels 2`` and a smaller gate
+clustering (``-macro_clustering_size 2 -macro_clustering_max_diameter
+40``) were tried on the same placement. The first two left every branch as
+it was, and the third made the spread worse (standard deviation 40.7 ps,
+the worst port register at 149 ps). The tree is therefore rebuilt by the
+hook (cts_balance).
+
+Scan inputs within the hold margin
+----------------------------------
+
+The chains were stitched at placement in 16 bands from west to east, before
+the tree existed. Each flip-flop's QN drives the next one's SI with no
+logic between. The hold slack of every scan input on the builder's tree,
+with the flow's constraints, is as follows:
+
+================================ ========= ================ ==========
+scan input driven by             inputs    under the 12 ps  negative
+                                           margin
+================================ ========= ================ ==========
+a flip-flop on the same leaf     2,980     0 (mean 21.0)    0
+a flip-flop on another leaf      10,201    6,317            3,358
+================================ ========= ================ ==========
+
+A step between two leaves of different branches loses 10 to 15 ps at FF to
+the 5% derates on the part of the tree that they do not share, so even a
+step onto a leaf clocked 5 ps earlier has a mean slack of 11 ps, inside the
+margin.
+
+Scan order after the tree
+-------------------------
+
+``flow/scan_order.tcl`` stitches the chains again after the port step, in
+the order of a walk of the tree: the flip-flops of a net by falling early
+arrival, then its subtrees by falling mean early arrival, fabric flip-flops
+first. The walk is cut into 16 equal chains at unit boundaries, so that a
+synchronizer's first stage keeps its second stage behind it. One chain
+changes clock, through one lockup latch on the launching flip-flop's leaf.
+A step over 20 um gets a BUFx2 beside the launching flip-flop, because the
+first trial without them let the long scan wires load critical QN pins
+(``core_reset_sync.stage2`` reached 275 ps of slew and the setup slack
+before repair fell from -105 to -230 ps). With them the setup slack before
+repair was -95.8 ps.
+
+.. code-block:: text
+
+   scan_order: 13203 flops in 16 chains of 825 to 826, 1 lockup latches, 520 buffers on steps over 20 um, scan wire 59328 um before and 60501 um after (flop to flop)
+   [INFO RSZ-0034] Found 11 slew violations.
+   [INFO RSZ-0046] Found 1126 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2915 hold buffers.
+   worst slack max 12.99
+   worst slack min 10.72
+
+======================================== ================ ================
+clock-tree stage (run 25's placement)    release 1.1      scan order
+                                         (run 25)         (run 26)
+======================================== ================ ================
+scan inputs under 12 ps before repair    6,336            222
+endpoints with hold misses               6,702            1,126
+hold buffers inserted                    12,074           2,915
+setup / hold after repair                11.54 / 10.69 ps 12.99 / 10.72 ps
+hold buffers at global route             460 (run 19)     111
+nets routed at global route              116,300          107,662
+wire length at global route              925,107 um       917,601 um
+global-route overflow                    0                0
+setup at global route                    10.46 ps         12.20 ps
+======================================== ================ ================
+
+The first version of the step broke the function. Repair had shared one
+old chain end's scan-out net with logic, and that net kept the port's name
+once the port was moved, so the written netlist joined the logic to the new
+chain end. Sign-off's equivalence check of the clock-tree database found it
+(12 registers of ``backend.subdecoder[11]`` and 4 of
+``frontend.canceller`` differing, with ``scan_en`` and ``test_mode`` at 0),
+and so did the gate-level workload run of ``make power-estimate``. Run 26,
+which had reached detailed routing with that version, was stopped. With the
+net renamed, the equivalence check of the clock-tree database passes (80 s).
+The table above is from the first version's clock-tree run, which differs
+from the fixed one in that one net only.
+
+The chains keep 825 or 826 flip-flops each. Their order is read from the
+netlist by ``make check-chains`` and the scan shift simulation, so neither
+check changes.
+
+Rebuild of the gated branches, not adopted
+------------------------------------------
+
+A script in the post-tree hook rebuilt every gated branch whose leaf
+buffers' inputs lay more than 15 ps apart: leaf buffers in clusters of at
+most 10 within 35 um, clusters in groups of four, a BUFx12 at the centre of
+each level's loads. Each clock port drove one buffer beside its pin, slow
+nets got a second leaf buffer or a repeater, and every gate and the
+register tree's head moved to a trunk net within 60 um with a BUFx12 delay
+chain, so that every group's mean met one target at SS over five rounds.
+On the same placement, with the scan order (its first version) and the
+flow's repair:
+
+=================================== ================ ================
+clock-tree stage                    builder's tree   rebuilt branches
+                                    (run 26)         (run 27)
+=================================== ================ ================
+mean arrival at SS                  448.5 ps         540.8 ps
+standard deviation at SS / FF       25.5 / 18.0 ps   12.4 / 8.1 ps
+flip-flops, min to max at SS        -71.5 to +94.0   -51.2 to +45.3
+port registers at SS                -29.2 to +28.4   -17.9 to +11.6
+port registers at FF                -21.8 to +21.0   -9.6 to +9.6
+clock buffers                       1,789            2,298
+clock nets over 45 ps at SS         99               34
+endpoints with hold misses          1,126            2,049
+hold buffers inserted               2,915            4,802
+=================================== ================ ================
+
+The rebuild reaches the port-register target before routing, but it adds
+about 510 BUFx12 that switch every cycle and 92 ps of insertion delay, and
+the longer part of the tree that two registers in different branches do
+not share loses more to the derates, so hold repair needed 1,887 more
+buffers. It is not part of the flow. A rebuild that keeps the insertion
+delay, for example one that splits only the overloaded bottom nets, was not
+tried.
+
+Not checked
+-----------
+
+Run 26 was stopped in detailed routing, so its routed figures are unknown.
+Run 28, the fixed scan order on the same placement, is in the run table.
+Full-load power was not estimated for runs 26 and 27, because their
+gate-level runs failed on the broken net. TT arrivals are not read at the clock tree, since the flow loads only
+the slow and fast corners.

@@ -61,6 +61,10 @@ as the specification states it), so those figures are estimates.
 | scan | 16 chains within 10%, shifted in simulation | 16 chains of 825 or 826 (1.001); all 16 shift in the routed netlist | `make check-chains`, `make scan-shift` |
 | four-state reset | no unknown control output after reset | pass | `make reset-x` |
 | hand-off views | every view read back | pass | `make handoff` |
+| hold buffers (clock-tree target) | at most 4,000 in the final netlist | 12,790 (missed) | `make tree-targets` |
+| port registers (clock-tree target) | 20 ps of the mean at SS, TT and FF, none moved by the routed repair | 28.8 ps, one register moved (missed) | `make tree-targets` |
+| standard-cell area (clock-tree target) | below release 1.1's 15,314.4 um2 | 15,314.4 um2 (release 1.1 itself) | `make tree-targets` |
+| full-load power (clock-tree target) | standard cells below release 1.1's 69.32 mW | 69.32 mW (release 1.1 itself) | `make tree-targets` |
 
 Power on the sustained window was 116.5 mW, of which 47.2 mW are the
 memories' stated estimates; half load drew 90.2 mW and idle 52.5 mW
@@ -154,8 +158,9 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 | `make handoff` | GDS, netlist, LEF, SS and FF Liberty, SPEF and SDC in `build/handoff`, with their check |
 | `make clock-probes` | after `signoff run`: the mean clock arrival, the routed repair's port-register leaf buffers with their feeding nets, and the wire delay a micron of two-pin nets, with sign-off's parasitics |
 | `make own-checks` | gating share, SLVT share, utilization, chain balance, idle and half-load power ratios, port skew against 30 ps |
+| `make tree-targets` | after `make own-checks`: hold buffers in the final netlist, port registers against 20 ps at every corner with none moved by the routed repair, standard-cell area and full-load power against release 1.1's |
 | `make scan-shift` | shifts a pattern through all 16 chains of the final netlist |
-| `make signoff` | the whole level from a clean checkout: flow, routed repair, hand-off views, `signoff run`, own checks, scan shift and reset check (five to six hours with eight threads) |
+| `make signoff` | the whole level from a clean checkout: flow, routed repair, hand-off views, `signoff run`, own checks, the clock-tree targets, scan shift and reset check (five to six hours with eight threads) |
 
 `build/` is a scratch folder and may be a link to a cache. Everything in it
 is rebuilt from the committed files.
