@@ -666,11 +666,11 @@ walks the tree from each clock's root: the flip-flops of a net first, by
 falling early arrival, then its subtrees, each as a whole and by falling
 mean early arrival. The fabric flip-flops lead, so one chain changes clock,
 through one lockup latch clocked from the leaf of the flip-flop that
-launches into it. The sequence is cut into 16 chains of equal length, never
-between a synchronizer's first stage and its second, which follows it
-wherever it sits in the tree, and the chains take
-the scan ports from west to east by the place of their first flip-flop. A
-step of more than 20 um gets a BUFx2 beside the launching flip-flop, so
+launches into it. The sequence is cut into 16 chains of equal length,
+never between a synchronizer's first stage and its second, which follows it
+wherever it sits in the tree. The chains take the scan ports from west to
+east by the place of their first flip-flop. A step of more than 20 um gets
+a BUFx2 beside the launching flip-flop, so
 that the flip-flop's QN, which often also drives a critical path, does not
 drive the long wire. Slew is then repaired once more for the scan nets, and
 timing repair follows.

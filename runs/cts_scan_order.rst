@@ -114,18 +114,30 @@ repair was -95.8 ps.
 
 ======================================== ================ ================
 clock-tree stage (run 25's placement)    release 1.1      scan order
-                                         (run 25)         (run 26)
+                                         (run 25)         (run 28)
 ======================================== ================ ================
 scan inputs under 12 ps before repair    6,336            222
 endpoints with hold misses               6,702            1,126
 hold buffers inserted                    12,074           2,915
 setup / hold after repair                11.54 / 10.69 ps 12.99 / 10.72 ps
-hold buffers at global route             460 (run 19)     111
+hold buffers at global route             460 (run 19)     112
 nets routed at global route              116,300          107,662
-wire length at global route              925,107 um       917,601 um
+wire length at global route              925,107 um       917,298 um
 global-route overflow                    0                0
-setup at global route                    10.46 ps         12.20 ps
+setup at global route                    10.46 ps         10.19 ps
+standard-cell area at the clock tree     15,255.3 um2     14,626.3 um2
+full-load standard-cell power estimate   69.60 mW         68.75 mW
+at the clock tree (TT)
+idle and half-load estimates at the      -                7.71%, 62.02%
+clock tree (TT)
 ======================================== ================ ================
+
+The power figures are ``make power-estimate`` on each clock-tree database
+(the gate-level workload, idle and half-load runs of the netlist with
+placement parasitics). Release 1.1's routed layout read 69.32 mW, 8.00% and
+62.13% at sign-off, so the estimates at the clock tree run slightly high.
+The 520 buffers on long scan steps count in the area, and the hold buffers
+fall from 12,074 to 2,915.
 
 The first version of the step broke the function. Repair had shared one
 old chain end's scan-out net with logic, and that net kept the port's name
@@ -136,8 +148,8 @@ chain end. Sign-off's equivalence check of the clock-tree database found it
 and so did the gate-level workload run of ``make power-estimate``. Run 26,
 which had reached detailed routing with that version, was stopped. With the
 net renamed, the equivalence check of the clock-tree database passes (80 s).
-The table above is from the first version's clock-tree run, which differs
-from the fixed one in that one net only.
+Run 28 repeated the clock tree with the fixed step and gave the same
+clock-tree figures as run 26, and the table gives run 28's.
 
 The chains keep 825 or 826 flip-flops each. Their order is read from the
 netlist by ``make check-chains`` and the scan shift simulation, so neither

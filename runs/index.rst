@@ -60,8 +60,25 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
 25    b7006da, make signoff,     ECO route    15.1      0         4.9    0         0     15,314     release_1_1
       clean clone beside the
       locked limits, 8 threads
+26    1838a1b, scan order after  global route 12.2      0         met    0         -     -          cts_scan_order
+      the tree, run 25's
+      placement, working copy,
+      8 threads (stopped in
+      detailed routing)
+27    run 26 with the gated      clock tree   -         -         -      -         -     -          cts_scan_order
+      branches rebuilt, not
+      adopted, 6 threads
+28    db1960a, scan order        global route 10.2      0         met    0         -     14,626     cts_scan_order
+      fixed, run 25's
+      placement, working copy,
+      8 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
+Runs 26 to 28 are trials of the scan order after the clock tree on run 25's
+placement (cts_scan_order). The first version of the step broke one
+scan-out net, so run 26 was stopped in detailed routing. Run 27 added a
+rebuild of the gated branches, which was not adopted, and run 28 is the
+fixed step. Run 28's area is the clock tree's.
 Run 25 is the release run of release 1.1: ``make signoff`` from a clean
 clone of commit b7006da, whose flow inputs equal 0734924's, placed beside
 the locked limits. It rebuilt run 24's routed and final databases byte for

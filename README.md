@@ -33,6 +33,16 @@ RTL changed once after its freeze at 4786bff, for half-load power (runs/,
 power_half_rtl). DRC is read on sampled windows: each `signoff` draw runs
 the kit's deck on 84 of the die's 420 windows (see Release 1.1).
 
+The flow on `main` has changed since release 1.1 and has not been signed
+off. The scan chains are now stitched again after the clock tree, in the
+tree's own order (runs/, cts_scan_order). On release 1.1's placement the
+clock tree's hold repair then inserted 2,915 buffers where it had inserted
+12,074, with setup met at the clock tree and at global route (run 28).
+The clock-tree targets in the table below (hold buffers, port registers at
+20 ps, area and full-load power) are those of release 1.2, which is still
+to be cut from a clean-checkout `make signoff` of that flow. Release 1.1
+stays commit b7006da, whose files are unchanged.
+
 ## Targets and results
 
 Figures come from run 25, the release run of release 1.1 (`make
