@@ -191,6 +191,41 @@ buffers. It is not part of the flow. A rebuild that keeps the insertion
 delay, for example one that splits only the overloaded bottom nets, was not
 tried.
 
+Port leaves moved within their gate, at the clock tree
+-------------------------------------------------------
+
+Run 29 kept the builder's tree and the scan order, and after the port step
+moved each leaf buffer of port registers that lay more than 8 ps from the
+mean at SS or FF to the tree net of the same gate, within 40 um, whose
+arrival plus 0.08 ps a micron of wire fitted best, keeping a move only if it
+helped. At that point the port step saw every port register within 22.5 ps
+at SS, so one leaf moved:
+
+.. code-block:: text
+
+   port_leaves: clkbuf_leaf_36_core_clk_regs from clknet_2_2__leaf_core_clk_regs to clknet_leaf_2_core_clk, 22.5 ps to 19.4 ps, kept
+   [INFO RSZ-0032] Inserted 2777 hold buffers.
+   worst slack max 10.74
+
+Read again on the finished clock-tree database (after the scan order, the
+repair and legalization), the port registers lay elsewhere:
+
+=========================== ================== ==================
+port registers (768 found   run 28             run 29
+on the final netlist)
+=========================== ================== ==================
+at SS                       -29.2 to +28.4 ps  -29.0 to +12.8 ps
+at FF                       -21.8 to +21.0 ps  -21.7 to +9.0 ps
+over 20 ps at SS            170                170
+=========================== ================== ==================
+
+The late side is fixed, but the north bank of the pass-through sits 29 ps
+early, which the port step had not seen. Between the port step and the end
+of the clock-tree stage the port registers' offsets grow by 7 ps or more;
+the same growth is in release 1.1's logs (22.5 ps at the port step, 28.8 ps
+at sign-off). Its cause was not traced, and this second attempt is not in
+the flow.
+
 Not checked
 -----------
 
