@@ -656,6 +656,12 @@ the delay buffers left without a load are removed. The constraints are then
 read again, since the mean has moved. Registers that share a branch with
 the port registers move with them.
 
+A leaf buffer whose port registers then lie more than 8 ps from the mean at
+SS or FF moves to the tree net of the same gate, within 40 um, whose
+arrival plus 0.08 ps a micron of wire fits best. The move is kept only if
+the worse of the two offsets shrinks and the new net stays within 45 ps of
+slew, and a branch left without a load is removed.
+
 The chains are then stitched again in the tree's order. A flip-flop's QN
 drives the next one's SI directly, so a step onto a leaf that is clocked
 later misses hold, and with the derates a step between leaves of different

@@ -202,6 +202,7 @@ global_connect
 estimate_parasitics -placement
 
 source $::env(TURMERIC_HOME)/flow/cts_ports.tcl
+source $::env(TURMERIC_HOME)/flow/port_leaves.tcl
 
 # scan chains in tree order, and the long scan wires that this leaves buffered
 source $::env(TURMERIC_HOME)/flow/scan_order.tcl

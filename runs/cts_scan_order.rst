@@ -10,7 +10,11 @@ gives the first fix, the scan order after the tree. All figures come from
 release 1.1's placement (run 25's ``3_place.odb``), eight threads,
 placement parasitics, and rest on the abstract SRAM views, so they are
 estimates. SS figures are late arrivals at the slow corner and FF figures
-early arrivals at the fast corner.
+early arrivals at the fast corner. The flow estimates clock wires as M5,
+and arrivals marked M5 are read that way. The others were read with the
+platform's default clock wire, which makes the tree later and wider (run
+28's mean is 418.7 ps at SS with M5 and 448.5 ps without), so they compare
+only with each other.
 
 Trace of the builder's tree
 ---------------------------
@@ -166,7 +170,7 @@ nets got a second leaf buffer or a repeater, and every gate and the
 register tree's head moved to a trunk net within 60 um with a BUFx12 delay
 chain, so that every group's mean met one target at SS over five rounds.
 On the same placement, with the scan order (its first version) and the
-flow's repair:
+flow's repair, read with the default clock wire:
 
 =================================== ================ ================
 clock-tree stage                    builder's tree   rebuilt branches
@@ -191,8 +195,8 @@ buffers. It is not part of the flow. A rebuild that keeps the insertion
 delay, for example one that splits only the overloaded bottom nets, was not
 tried.
 
-Port leaves moved within their gate, at the clock tree
--------------------------------------------------------
+Port leaves moved within their gate
+-----------------------------------
 
 Run 29 kept the builder's tree and the scan order, and after the port step
 moved each leaf buffer of port registers that lay more than 8 ps from the
@@ -207,24 +211,23 @@ at SS, so one leaf moved:
    [INFO RSZ-0032] Inserted 2777 hold buffers.
    worst slack max 10.74
 
-Read again on the finished clock-tree database (after the scan order, the
-repair and legalization), the port registers lay elsewhere:
+Read again on the finished clock-tree databases, with the port registers
+that the same rule finds in the final netlist:
 
-=========================== ================== ==================
-port registers (768 found   run 28             run 29
-on the final netlist)
-=========================== ================== ==================
-at SS                       -29.2 to +28.4 ps  -29.0 to +12.8 ps
-at FF                       -21.8 to +21.0 ps  -21.7 to +9.0 ps
-over 20 ps at SS            170                170
-=========================== ================== ==================
+=========================== ================== ================== ================== ==================
+port registers (768)        run 28, M5         run 29, M5         run 28, default    run 29, default
+=========================== ================== ================== ================== ==================
+at SS                       -10.3 to +22.5 ps  -19.4 to +16.6 ps  -29.2 to +28.4 ps  -29.0 to +12.8 ps
+at FF                       -7.1 to +17.9 ps   -9.6 to +9.0 ps    -21.8 to +21.0 ps  -21.7 to +9.0 ps
+over 20 ps at SS            3                  0                  170                170
+=========================== ================== ================== ================== ==================
 
-The late side is fixed, but the north bank of the pass-through sits 29 ps
-early, which the port step had not seen. Between the port step and the end
-of the clock-tree stage the port registers' offsets grow by 7 ps or more;
-the same growth is in release 1.1's logs (22.5 ps at the port step, 28.8 ps
-at sign-off). Its cause was not traced, and this second attempt is not in
-the flow.
+With the flow's own estimate the step brings every port register within
+20 ps at SS and FF at the clock tree, with 0.6 ps to spare at SS
+(``core_reset_sync.stage1``). Routing moved release 1.1's worst port
+register from 22.5 ps at the port step to 28.8 ps at sign-off, so the
+margin is likely too small after routing. The step is in the flow from
+this run on, and its routed figure comes with the next full run.
 
 Not checked
 -----------

@@ -74,15 +74,15 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       8 threads
 29    run 28 with port leaves    clock tree   10.7      0         10.7   -         -     -          cts_scan_order
       moved within their gate,
-      not adopted, 6 threads
+      working copy, 6 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
 Runs 26 to 29 are trials of the scan order after the clock tree on run 25's
 placement (cts_scan_order). The first version of the step broke one
 scan-out net, so run 26 was stopped in detailed routing. Run 27 added a
 rebuild of the gated branches, which was not adopted, and run 28 is the
-fixed step. Run 29 moved leaves of port registers within their gates, also
-not adopted. Run 28's area is the clock tree's.
+fixed step. Run 29 adds the move of port-register leaves within their
+gates, which the flow keeps. Run 28's area is the clock tree's.
 Run 25 is the release run of release 1.1: ``make signoff`` from a clean
 clone of commit b7006da, whose flow inputs equal 0734924's, placed beside
 the locked limits. It rebuilt run 24's routed and final databases byte for
