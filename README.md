@@ -38,6 +38,10 @@ off. The scan chains are now stitched again after the clock tree, in the
 tree's own order (runs/, cts_scan_order). On release 1.1's placement the
 clock tree's hold repair then inserted 2,915 buffers where it had inserted
 12,074, with setup met at the clock tree and at global route (run 28).
+Leaves of port registers are then moved within their own gate's tree, and
+at the clock tree every port register lies within 20 ps of the mean at SS
+and FF with the flow's own wire estimate (run 29); routing is yet to show
+whether that margin holds.
 The clock-tree targets in the table below (hold buffers, port registers at
 20 ps, area and full-load power) are those of release 1.2, which is still
 to be cut from a clean-checkout `make signoff` of that flow. Release 1.1
