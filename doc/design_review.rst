@@ -161,9 +161,11 @@ check or run that covers it.
        11 ps, and the routed move only acts beyond 29 ps and keeps the
        candidate that shifts a register least (+32 ps goes to +24 ps).
      - serious
-     - Open. The rebuild of the gated branches, which brought the port
-       registers within 18 ps at SS before repair, is not adopted (C9). The
-       routed move stays as a last resort, and a move fails the target.
+     - Partly fixed. A step after the port step moves leaves of port
+       registers within their gate, judged at SS and FF, and at the clock
+       tree every port register lies within 20 ps (19.4 ps at SS). Routing
+       can still take that margin. The routed move stays as a last resort,
+       and a move fails the target.
      - ``make tree-targets`` (sign-off's worst corner, moves read from the
        repair's log)
    * - C2
