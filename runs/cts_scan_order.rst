@@ -229,11 +229,32 @@ register from 22.5 ps at the port step to 28.8 ps at sign-off, so the
 margin is likely too small after routing. The step is in the flow from
 this run on, and its routed figure comes with the next full run.
 
+Routed, without the routed repair
+---------------------------------
+
+Run 28 went on through the base flow's detailed routing (87 minutes, no
+violation left) and finish, without the routed repair that ``make
+signoff`` adds. The flow's final report, with the platform's extraction
+rules, against release 1.1's base layout (run 25) at the same point:
+
+======================================== ================ ================
+base layout, flow's final report         run 25           run 28
+======================================== ================ ================
+setup at SS                              12.50 ps         10.86 ps
+hold                                     -0.52 ps (1)     3.46 ps (0)
+pins over the slew limit                 40               24
+hold buffers                             12,534           3,027
+standard-cell area                       15,292.2 um2     14,638.8 um2
+cells                                    115,515          106,532
+======================================== ================ ================
+
 Not checked
 -----------
 
 Run 26 was stopped in detailed routing, so its routed figures are unknown.
-Run 28, the fixed scan order on the same placement, is in the run table.
+Run 28 was not taken through the routed repair or sign-off, and run 29
+(the port-leaf step) only to the clock tree, so neither has a routed port
+skew, power or final hold-buffer count.
 Full-load power was not estimated for runs 26 and 27, because their
 gate-level runs failed on the broken net. TT arrivals are not read at the clock tree, since the flow loads only
 the slow and fast corners.

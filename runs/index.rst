@@ -68,9 +68,9 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
 27    run 26 with the gated      clock tree   -         -         -      -         -     -          cts_scan_order
       branches rebuilt, not
       adopted, 6 threads
-28    db1960a, scan order        global route 10.2      0         met    0         -     14,626     cts_scan_order
-      fixed, run 25's
-      placement, working copy,
+28    db1960a, scan order        routed, no   10.9      0         3.5    0         0     14,639     cts_scan_order
+      fixed, run 25's            routed
+      placement, working copy,   repair
       8 threads
 29    run 28 with port leaves    clock tree   10.7      0         10.7   -         -     -          cts_scan_order
       moved within their gate,
@@ -82,7 +82,9 @@ placement (cts_scan_order). The first version of the step broke one
 scan-out net, so run 26 was stopped in detailed routing. Run 27 added a
 rebuild of the gated branches, which was not adopted, and run 28 is the
 fixed step. Run 29 adds the move of port-register leaves within their
-gates, which the flow keeps. Run 28's area is the clock tree's.
+gates, which the flow keeps. Run 28 went through the base flow to GDS
+without the routed repair, and its figures are the flow's final report
+(the platform's extraction rules), not sign-off's.
 Run 25 is the release run of release 1.1: ``make signoff`` from a clean
 clone of commit b7006da, whose flow inputs equal 0734924's, placed beside
 the locked limits. It rebuilt run 24's routed and final databases byte for
