@@ -248,6 +248,34 @@ standard-cell area                       15,292.2 um2     14,638.8 um2
 cells                                    115,515          106,532
 ======================================== ================ ================
 
+``signoff run`` on that base layout (``-D variant=base``, eight threads,
+25 minutes) ends SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  slack        36 of 36 items passed, 307 s
+   FAIL  electrical   11 of 13 items passed, 296 s
+           fail slew/func/SS: 24 pins over; worst place15453/A 0.3577 ns (at most 0.32), place15454/A 0.3574 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed, 796 s
+           fail slew/func/TT: 69.115 ps (at most 60), backend.history.history_free[1]$_SDFF_PP1_/CLK; 2 of 13204 pins over
+   PASS  power        4 of 4 items passed, 882 s
+   PASS  gatesim      22 of 22 items passed, 1116 s
+   FAIL  lvs          1 of 3 items passed, 253 s
+           fail gds/cells: 241994 cells differ between the GDS and the database: _096400_ (INVx1_ASAP7_75t_R) is not at its place in the GDS, ...
+   SIGNOFF FAIL turmeric (not signed off): 24 passed; failed: drc, lvs, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is 10.9 ps at SS and hold 3.7 ps at FF, the equivalence check and the
+gate-level runs pass, and power is 115.49 mW, of which 68.34 mW are
+standard cells (release 1.1: 69.32 mW). Port skew is 36.7 ps at SS
+(``backend.subdecoder[6].unit.stage3_branch_metrics[35]``, one of the 797
+port registers that sign-off finds) and 24.4 ps at TT, clock skew 99.2 ps.
+The slew and clock-slew misses are the kinds that the routed repair exists
+for, and it was not run. The DRC and LVS failures come from the base
+variant's GDS, whose cells do not stand where the database has them
+(305,301 markers); the release flow streams the routed repair's variant,
+and the cause in the base variant was not traced.
+
 Not checked
 -----------
 

@@ -41,7 +41,10 @@ clock tree's hold repair then inserted 2,915 buffers where it had inserted
 Leaves of port registers are then moved within their own gate's tree, and
 at the clock tree every port register lies within 20 ps of the mean at SS
 and FF with the flow's own wire estimate (run 29); routing is yet to show
-whether that margin holds.
+whether that margin holds. Run 28's base layout, routed without the routed
+repair, met setup and hold in `signoff run` with 3,027 hold buffers and
+68.34 mW of standard-cell power at full load, but its port skew was 36.7 ps
+(runs/, cts_scan_order).
 The clock-tree targets in the table below (hold buffers, port registers at
 20 ps, area and full-load power) are those of release 1.2, which is still
 to be cut from a clean-checkout `make signoff` of that flow. Release 1.1
