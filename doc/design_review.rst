@@ -162,10 +162,15 @@ check or run that covers it.
        candidate that shifts a register least (+32 ps goes to +24 ps).
      - serious
      - Partly fixed. A step after the port step moves leaves of port
-       registers within their gate, judged at SS and FF, and at the clock
-       tree every port register lies within 20 ps (19.4 ps at SS). Routing
-       can still take that margin. The routed move stays as a last resort,
-       and a move fails the target.
+       registers within their gate, judged at SS and FF. Run 28's sign-off
+       then showed two causes outside the plan: the chain ends are port
+       registers that the steps did not count, and the M5 estimate runs the
+       gated branches late and the ungated tree early against sign-off.
+       The chain ends are now taken within 3 ps of the mean, and the port
+       registers are judged with a clock wire fitted to sign-off; at the
+       clock tree (run 35) they lie within -6.5 to +13.0 ps at SS, not yet
+       routed. The routed move stays as a last resort, and a move fails
+       the target.
      - ``make tree-targets`` (sign-off's worst corner, moves read from the
        repair's log)
    * - C2
@@ -181,8 +186,9 @@ check or run that covers it.
        runs from 0.557 to 0.628 put a register accepted at +15 ps at SS
        22.6 ps late at FF.
      - moderate
-     - Open. The port step is judged at SS, and TT is read only by
-       sign-off, whose worst corner the target check takes.
+     - Open. The port step is judged at SS; the port-leaf step and the
+       choice of chain ends at SS and FF. TT is read only by sign-off,
+       whose worst corner the target check takes.
      - ``make tree-targets`` (worst of SS, TT and FF)
    * - C4
      - The port step runs after the memories are clocked, and removing a

@@ -650,11 +650,21 @@ banks and the reset synchronizers, then arrive 40 to 90 ps after the mean.
 After the memories are clocked, the port registers are brought to the mean
 step by step: the latest leaf of port registers loses the lowest delay
 buffer on its path, or, with none left, its leaf buffer is driven from one
-level higher. A step is kept only if the port registers' spread beyond
-15 ps of the mean shrinks and no clock net's slew passes 45 ps at SS, and
-the delay buffers left without a load are removed. The constraints are then
-read again, since the mean has moved. Registers that share a branch with
-the port registers move with them.
+level higher. A step is kept only if the port registers' squared excess
+beyond 8 ps of the mean shrinks, no leaf of port registers is taken more
+than 8 ps ahead of the mean, and no clock net's slew passes 45 ps at SS,
+and the delay buffers left without a load are removed. The constraints are
+then read again, since the mean has moved. Registers that share a branch
+with the port registers move with them.
+
+The port registers are judged in these steps, and for the chain ends below,
+with a clock wire of their own, M5's resistance with 0.115 fF/um, and the
+rest of the stage keeps the M5 estimate. Against sign-off's extraction the
+M5 estimate runs the gated branches late and the ungated register tree
+early, and it placed the port registers up to 31 ps from where sign-off has
+them against the mean (standard deviation 10.8 ps over release 1.1's); the
+lighter wire came within 9.7 ps (2.4 ps) on that layout. The value is a fit
+to two routed layouts, and its cause was not traced.
 
 A leaf buffer whose port registers then lie more than 8 ps from the mean at
 SS or FF moves to the tree net of the same gate, within 40 um, whose
@@ -674,7 +684,13 @@ mean early arrival. The fabric flip-flops lead, so one chain changes clock,
 through one lockup latch clocked from the leaf of the flip-flop that
 launches into it. The sequence is cut into 16 chains of equal length,
 never between a synchronizer's first stage and its second, which follows it
-wherever it sits in the tree. The chains take the scan ports from west to
+wherever it sits in the tree. A chain's first flip-flop is captured from
+its ``scan_in`` port and its last one drives its ``scan_out`` port, so both
+are port registers in every mode. Each chain's ends are therefore taken
+from the flip-flops of its clock, outside synchronizer pairs, that lie
+within 3 ps of the mean at SS and at FF with the port registers' wire, the
+nearest to the chain's end, even from another chain, so that the chains
+hold 819 to 828 flip-flops on release 1.1's placement. The chains take the scan ports from west to
 east by the place of their first flip-flop. A step of more than 20 um gets
 a BUFx2 beside the launching flip-flop, so
 that the flip-flop's QN, which often also drives a critical path, does not

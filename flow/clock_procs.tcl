@@ -162,3 +162,21 @@ proc flops_near {net direction limit} {
 proc clock_arrival {iterm} {
   return [get_property [sta_pin $iterm] arrival_max_rise]
 }
+
+# the clock wire with which the port registers are judged. Against sign-off's
+# extraction, the flow's M5 estimate runs the gated branches late and the
+# ungated register tree early, and put the port registers' offsets from the
+# mean up to 31 ps off (std 10.4 ps) on run 28. M5's resistance with
+# 0.115 fF/um instead of 0.172 came within 11.8 ps (std 2.3) on run 28 and
+# 9.7 ps (std 2.4) on release 1.1, a fit whose cause was not traced
+# (runs/, cts_scan_order, "Port registers, attempt 3")
+proc port_wire_rc {} {
+  set_wire_rc -clock -resistance 0.0193 -capacitance 0.115
+  estimate_parasitics -placement
+}
+
+# back to the flow's own clock-wire estimate
+proc flow_wire_rc {} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}

@@ -6,9 +6,12 @@
 # at the die's edges (the pass-through banks, the reset synchronizers) come out
 # 40 to 80 ps late. Step by step, the latest port leaf loses the lowest delay
 # buffer on its path, or, with none left, its leaf buffer climbs one level; a
-# step is kept only if the port registers' spread beyond 15 ps of the mean
-# shrinks and no clock net's slew passes 45 ps at the slow corner. Buffers left
-# without a load are removed.
+# step is kept only if the port registers' squared excess beyond 8 ps of the
+# mean shrinks, no port leaf is taken more than 8 ps ahead of the mean, and
+# no clock net's slew passes 45 ps at the slow corner. A gate move that
+# brought one leaf from +21 ps to about -4 ps and the gate's 88 other port
+# registers to -15 to -20 ps passed a plain sum beyond 15 ps (run 31) and
+# the squared sum alone (run 32). Buffers left without a load are removed.
 # expects: block, and the procedures of clock_procs.tcl
 
 # the port net that a flop's clock comes from, through buffers and gates
@@ -133,7 +136,7 @@ proc clock_input {inst} {
   return [$inst findITerm CLK]
 }
 
-# port leaves with their offsets, and the spread beyond 15 ps over all port registers
+# port leaves with their offsets, and the squared excess beyond 8 ps over all port registers
 proc port_state {leaves flop_roots} {
   set means [clock_means $flop_roots]
   set penalty 0.0
@@ -144,7 +147,7 @@ proc port_state {leaves flop_roots} {
       set root [lindex [dict get $flop_roots [$inst getName]] 1]
       set offset [expr {[clock_arrival [$inst findITerm CLK]] - [dict get $means $root]}]
       set sum [expr {$sum + $offset}]
-      set penalty [expr {$penalty + max(0.0, abs($offset) - 15.0)}]
+      set penalty [expr {$penalty + max(0.0, abs($offset) - 8.0) ** 2}]
     }
     dict set offsets $leaf [expr {$sum / [llength $insts]}]
   }
@@ -161,7 +164,7 @@ lassign [port_state $leaves $flop_roots] penalty offsets means
 dict for {root mean} $means {
   puts [format "cts_ports: mean arrival on %s %.1f ps" $root $mean]
 }
-puts [format "cts_ports: %d port leaves, spread beyond 15 ps %.0f ps in all" [dict size $leaves] $penalty]
+puts [format "cts_ports: %d port leaves, squared excess beyond 8 ps %.0f ps2 in all" [dict size $leaves] $penalty]
 
 set tried [dict create]
 set unloaded {}
@@ -210,7 +213,16 @@ for {set step 0} {$step < $max_steps} {incr step} {
   lassign [port_state $leaves $flop_roots] new_penalty new_offsets new_means
   set slew [net_slew $to]
   set verdict kept
-  if {$slew > $slew_limit || $new_penalty >= $penalty} {
+  # every step makes registers earlier, and nothing brings them back later,
+  # so no step may take a port leaf more than 8 ps ahead of the mean, or
+  # further ahead if it already was
+  set overshoot 0
+  dict for {port_leaf new_offset} $new_offsets {
+    if {$new_offset < -8.0 && $new_offset < [dict get $offsets $port_leaf] - 0.5} {
+      set overshoot 1
+    }
+  }
+  if {$slew > $slew_limit || $new_penalty >= $penalty || $overshoot} {
     $input disconnect
     $input connect $from
     set verdict undone
@@ -220,7 +232,7 @@ for {set step 0} {$step < $max_steps} {incr step} {
     lappend unloaded [$from getName]
     incr kept
   }
-  puts [format "cts_ports: %s (under %s, %.1f ps late) moved from %s to %s: slew %.1f ps, spread %.0f ps, %s" \
+  puts [format "cts_ports: %s (under %s, %.1f ps late) moved from %s to %s: slew %.1f ps, excess %.0f ps2, %s" \
     [$move getName] $leaf $offset [$from getName] [$to getName] $slew $new_penalty $verdict]
 }
 

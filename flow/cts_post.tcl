@@ -201,8 +201,12 @@ dict for {name choice} $chosen {
 global_connect
 estimate_parasitics -placement
 
+# port registers are placed on the tree with the clock wire that tracks
+# sign-off's extraction, and the rest of the stage keeps the M5 estimate
+port_wire_rc
 source $::env(TURMERIC_HOME)/flow/cts_ports.tcl
 source $::env(TURMERIC_HOME)/flow/port_leaves.tcl
+flow_wire_rc
 
 # scan chains in tree order, and the long scan wires that this leaves buffered
 source $::env(TURMERIC_HOME)/flow/scan_order.tcl

@@ -168,6 +168,90 @@ foreach unit $units {
   incr total [llength $unit]
 }
 
+# chain ends
+# a chain's first flop captures from a scan_in port and its last one launches
+# to a scan_out port, so sign-off counts both as port registers in every mode,
+# while the tree order leaves whatever flop falls at a cut there (in run 28 a
+# sub-decoder flop 36.7 ps after the mean at SS). The ends are judged with
+# the port registers' clock wire, against each clock's mean at SS and FF
+port_wire_rc
+set means [dict create]
+foreach inst $flops {
+  set pin [sta_pin [$inst findITerm CLK]]
+  dict lappend means [dict get $domain $inst] \
+    [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+dict for {clock values} $means {
+  set slow [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 0}]] / [llength $values]}]
+  set fast [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 1}]] / [llength $values]}]
+  dict set means $clock [list $slow $fast]
+}
+proc end_offset {inst means domain} {
+  set pin [sta_pin [$inst findITerm CLK]]
+  lassign [dict get $means [dict get $domain $inst]] slow fast
+  return [expr {max(abs([get_property $pin arrival_max_rise] - $slow), abs([get_property $pin arrival_min_rise] - $fast))}]
+}
+set paired [dict create]
+dict for {first second} $followers {
+  dict set paired $first 1
+  dict set paired $second 1
+}
+# a chain covers one part of the tree, which may all lie away from the mean,
+# so the ends come from every chain: of the flops of the end's clock within
+# 3 ps at both corners, outside synchronizer pairs, the nearest to where the
+# chain's end stands
+set near {}
+foreach inst $flops {
+  if {[dict exists $paired $inst]} continue
+  set offset [end_offset $inst $means $domain]
+  if {$offset <= 3.0} {
+    lappend near [list $inst $offset]
+  }
+}
+set taken [dict create]
+set worst_end 0.0
+for {set index 0} {$index < $chain_count} {incr index} {
+  foreach end {tail head} {
+    set chain [lindex $chains $index]
+    set reference [expr {$end eq "tail" ? [lindex $chain end] : [lindex $chain 0]}]
+    lassign [$reference getLocation] rx ry
+    set best ""
+    set best_distance 0
+    foreach entry $near {
+      lassign $entry inst offset
+      if {[dict exists $taken $inst] || [dict get $domain $inst] ne [dict get $domain $reference]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_offset $offset
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 32 "scan_order.tcl: no flop within 3 ps of the mean for the $end of chain $index"
+    }
+    dict set taken $best 1
+    for {set other 0} {$other < $chain_count} {incr other} {
+      set at [lsearch -exact [lindex $chains $other] $best]
+      if {$at >= 0} {
+        lset chains $other [lreplace [lindex $chains $other] $at $at]
+        break
+      }
+    }
+    set chain [lindex $chains $index]
+    if {$end eq "tail"} {
+      lappend chain $best
+    } else {
+      set chain [linsert $chain 0 $best]
+    }
+    lset chains $index $chain
+    set worst_end [expr {max($worst_end, $best_offset)}]
+  }
+}
+puts [format "scan_order: chain ends within %.1f ps of their clock's mean at SS and FF" $worst_end]
+flow_wire_rc
+
 # chains take the scan ports from west to east by their first flop
 set starts {}
 for {set index 0} {$index < $chain_count} {incr index} {

@@ -276,13 +276,186 @@ variant's GDS, whose cells do not stand where the database has them
 (305,301 markers); the release flow streams the routed repair's variant,
 and the cause in the base variant was not traced.
 
+Port registers, attempt 3: the estimate and the chain ends
+-----------------------------------------------------------
+
+Run 28's 36.7 ps at sign-off was read register by register against its
+clock-tree database. Two causes came out.
+
+**Chain ends are port registers.** A timing query on run 28's final
+netlist, with ``scan_en`` and ``test_mode`` held at 0 as sign-off's
+function mode holds them, finds 799 core_clk registers on paths from an
+input or to an output (sign-off counts 797). Among them are each chain's
+first flip-flop, whose SI is timed from its ``scan_in`` port, and each
+chain's last, whose QN drives its ``scan_out`` port. The port step's own
+list (768 registers) leaves the scan ports out, and the scan order, which
+comes after it, puts whatever flip-flop falls at a cut at a chain's end.
+Sign-off's worst register, ``backend.subdecoder[6].unit.stage3_branch_metrics[35]``,
+ends the chain of ``scan_out[15]``, and the next one in the tree's order,
+``...stage3_branch_metrics[34]``, begins that of ``scan_in[13]``: both lay
+at +30.9 ps at the clock tree with the flow's estimate, and at +36.7 ps at
+sign-off. Two ``backend.transpose`` chain ends lay at +54.0 ps at the
+clock tree and +23.1 ps at sign-off.
+
+**The M5 estimate moves whole branches.** Offsets from the mean at SS,
+sign-off's extraction against the clock tree's estimate, over those 799
+registers (difference = sign-off minus estimate):
+
+============================== ========== ========== ===============
+register group (run 28)        registers  difference sign-off
+============================== ========== ========== ===============
+``passthrough.north_bank``     264        +8.9 ps    +1.4 to +25.4
+``passthrough.tx_out``         264        +12.0 ps   +3.0 to +16.7
+``frontend.framing.word_data`` 128        -12.8 ps   -2.0 to +4.3
+``backend.output_port``        106        -10.2 ps   +0.5 to +6.5
+============================== ========== ========== ===============
+
+Following one register of each kind from the clock port at SS, with
+sign-off's SS parasitics read into the flow's timer and with the estimate,
+the estimate is 32 ps slower to ``word_data[5]``, spread over every level
+of the trunk and of the ``frontend.framing.data_clk`` branch, and only
+10.7 ps slower to ``north_bank[235]``, nearly all of it in the root wire
+and the delay chain: the four levels of the ungated register tree agree
+within 0.3 ps. The mean, almost all of whose registers sit behind clock
+gates, is 18 ps earlier in the extraction, so the ungated port registers
+come out later against it and the gated ones earlier.
+
+The routed clock nets of run 28 carry 0.158 fF and 50.8 ohm a micron in
+sign-off's SS parasitics (0.145 fF and 24 to 30 ohm on the nets over
+30 um), against the M5 estimate's 0.172 fF and 19.3 ohm. The arrivals of
+run 28's clock-tree database were read again with other clock wires and set
+against sign-off's, per register, as offsets from each side's own mean
+(standard deviation of the difference, and its largest value over the port
+registers):
+
+=============================== ============== ============== ==========
+clock wire in the estimate      all registers  port registers largest
+=============================== ============== ============== ==========
+M5 (the flow's)                 7.4 ps         10.4 ps        31.0 ps
+M4                              8.9            12.9           38.3
+M3                              12.2           12.5           44.9
+M2                              19.7           20.3           72.3
+platform default (51 ohm/um)    17.7           15.0           58.6
+global route, routed layers     6.7            10.8           23.0
+19.3 ohm/um, 0.146 fF/um        5.8            5.9            20.8
+19.3 ohm/um, 0.130 fF/um        5.4            3.9            15.2
+19.3 ohm/um, 0.115 fF/um        5.2            2.3            11.8
+19.3 ohm/um, 0.100 fF/um        5.5            2.2            11.8
+=============================== ============== ============== ==========
+
+M5's resistance with 0.115 fF/um tracks sign-off best, with sign-off's port
+registers 4.6 ps earlier than the estimate on average. The same reading on
+release 1.1's final database, which the fit did not see, gives 2.4 ps
+(largest 9.7 ps, sign-off 2.9 ps earlier on average) against 10.8 ps
+(largest 31.0 ps) with M5. The capacitance lies below the extracted
+0.145 fF/um; why a lighter wire fits was not traced, and the value is a fit
+to these two layouts.
+
+**Changes.**
+
+- The port step and the port-leaf step judge the port registers with that
+  wire (``port_wire_rc`` in flow/clock_procs.tcl); the stage then returns
+  to the M5 estimate for the scan order, repair and the reports.
+- The scan order takes every chain's first and last flip-flop from the
+  flip-flops of its clock, outside synchronizer pairs, that lie within
+  3 ps of the mean at SS and at FF with the same wire, the nearest to the
+  chain's end; they may come from another chain, so lengths move by a few
+  flip-flops.
+- The port step keeps a move only if the squared excess beyond 8 ps over
+  all port registers shrinks (it summed the excess beyond 15 ps), and if no
+  port leaf is taken more than 8 ps ahead of the mean.
+
+**Trials.** Each on release 1.1's placement, through the clock tree at four
+threads, read with the same query: sign-off's kind of port register on
+core_clk, offsets from the mean with the port registers' wire (and with
+M5). Run 29's figures come from the clock-tree database of run 30, the
+release run of release 1.2, whose clock tree is run 29's (same log lines,
+2,777 hold buffers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 22 18 14
+
+   * - run
+     - change
+     - port registers, SS / FF, port wire
+     - with M5, SS
+     - hold buffers at the clock tree
+   * - 29
+     - the flow of release 1.2
+     - -21.6 to +32.9 / -14.1 to +20.1, 10 over 20 ps
+     - -28.2 to +53.9
+     - 2,777
+   * - 31
+     - port wire in the port steps; ends from the chain's own flip-flops
+       (the best lay 20.0 ps from the mean in one chain, whose part of the
+       tree was all late); port step as before
+     - -21.2 to +11.6 / -11.9 to +9.6, 12 over 20 ps
+     - -24.3 to +13.8
+     - 2,840
+   * - 32
+     - ends from any chain, within 3 ps; port step on the squared excess
+       beyond 8 ps
+     - -20.4 to +12.9 / -11.6 to +10.6, 7 over 20 ps
+     - -24.3 to +13.0
+     - 2,865
+   * - 33, 34
+     - no move may leave the earliest port leaf beyond 15 ps (33) or 8 ps
+       (34) ahead, unless the earliest already was; both kept the gate move
+       below and were stopped in the port step
+     - -
+     - -
+     - -
+   * - 35
+     - no move may take any port leaf beyond 8 ps ahead, unless it already
+       was
+     - -6.5 to +13.0 / -4.1 to +10.6, none over 20 ps
+     - -19.0 to +13.0
+     - 2,705
+
+In run 29's tree the worst are chain ends again (two ``backend.transpose``
+registers at +32.9 ps, two ``stage3_branch_metrics`` registers at
++30.7 ps), and the reset synchronizers, whose leaf the port-leaf step
+moved from the register tree to a net of the main tree, lie at -21.6 ps
+with the port wire where the M5 estimate put them at +19.4 ps.
+
+In runs 31 and 32 the port step moved ``backend.output_port``'s clock gate
+one delay buffer up for its latest leaf (+21.2 ps). That took the gate's
+other leaves, and their 88 port registers, to -15 to -20 ps at SS, and
+neither the plain sum nor the squared sum refused it. Run 35 refuses it,
+and moves the delay buffer above the gate instead, which the same bound
+allows; its other kept steps are those of runs 31 and 32, and the
+port-leaf step moves the same three register-tree leaves (10.3, 9.8 and
+13.9 ps to 2.0 ps). Run 35's log names the wrong leaf and offset in each
+step line of the port step, because the bound's loop reused the line's
+variables; the flow's script was corrected after the run, and only the
+printed line changed.
+
+In run 35 every chain end lies within 2.9 ps of the mean at SS and FF, the
+16 chains hold 819 to 828 flip-flops with one lockup latch, 529 steps are
+buffered, and the clock tree's hold repair inserted 2,705 buffers. Setup
+was 11.56 ps after the stage. Its port registers' worst is the north
+bank's +13.0 ps at SS. On run 28 sign-off put the north bank 3.9 ps
+earlier than this wire (standard deviation 0.8 ps), and all port registers
+4.6 ps earlier (2.3 ps), so about +9 ps at SS would follow, and the
+early side near -11 ps. That is a forecast: run 35 was not routed, and its port skew at sign-off,
+power, area and final hold-buffer count are not known.
+
+Run 35's clock-tree database passes ``make check-chains`` (16 chains of
+819 to 828, no chain fault) and sign-off's equivalence check (``signoff
+run --only equiv -D stage=4_cts``, scan_en and test_mode held at 0, the
+scan outputs not compared). Its global route, at four threads, has no
+overflow on any layer, setup 9.98 ps at SS and 125 hold buffers, against
+run 28's 10.19 ps and 112.
+
 Not checked
 -----------
 
 Run 26 was stopped in detailed routing, so its routed figures are unknown.
-Run 28 was not taken through the routed repair or sign-off, and run 29
-(the port-leaf step) only to the clock tree, so neither has a routed port
-skew, power or final hold-buffer count.
+Run 28 was not taken through the routed repair, and run 29 (the
+port-leaf step) was routed only as release 1.2's run 30 (release_1_2).
+Runs 31 to 35 (attempt 3) went to the clock tree, and run 35 to global
+route; none was routed, so attempt 3 has no sign-off figure.
 Full-load power was not estimated for runs 26 and 27, because their
 gate-level runs failed on the broken net. TT arrivals are not read at the clock tree, since the flow loads only
 the slow and fast corners.

@@ -75,8 +75,27 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
 29    run 28 with port leaves    clock tree   10.7      0         10.7   -         -     -          cts_scan_order
       moved within their gate,
       working copy, 6 threads
+31    port wire, chain ends      clock tree   11.6      0         10.6   -         -     -          cts_scan_order
+      from their own chain,
+      run 25's placement,
+      working copy, 4 threads
+32    run 31, ends from any      global route 10.4      0         met    0         -     -          cts_scan_order
+      chain, squared excess,
+      4 threads
+33    run 32 with a 15 ps bound  clock tree   -         -         -      -         -     -          cts_scan_order
+      ahead (stopped in the
+      port step)
+34    run 32 with an 8 ps bound  clock tree   -         -         -      -         -     -          cts_scan_order
+      ahead (stopped in the
+      port step)
+35    8 ps bound for each port   global route 9.98      0         met    0         -     -          cts_scan_order
+      leaf, 4 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
+Runs 31 to 35 are the third attempt at the port registers (cts_scan_order,
+"Port registers, attempt 3"): a clock wire fitted to sign-off for judging
+them, chain ends near the mean, and a stricter port step. They ran beside
+run 30 and were not routed; the flow on ``main`` has run 35's steps.
 Runs 26 to 29 are trials of the scan order after the clock tree on run 25's
 placement (cts_scan_order). The first version of the step broke one
 scan-out net, so run 26 was stopped in detailed routing. Run 27 added a

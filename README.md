@@ -45,10 +45,19 @@ whether that margin holds. Run 28's base layout, routed without the routed
 repair, met setup and hold in `signoff run` with 3,027 hold buffers and
 68.34 mW of standard-cell power at full load, but its port skew was 36.7 ps
 (runs/, cts_scan_order).
-The clock-tree targets in the table below (hold buffers, port registers at
-20 ps, area and full-load power) are those of release 1.2, which is still
-to be cut from a clean-checkout `make signoff` of that flow. Release 1.1
-stays commit b7006da, whose files are unchanged.
+A third attempt at the port registers followed (runs 31 to 35, runs/,
+cts_scan_order, "Port registers, attempt 3"). Sign-off counts each chain's
+first and last flip-flop as port registers, which the flow's steps did not,
+and the flow's M5 clock-wire estimate placed the port registers up to 31 ps
+from where sign-off's extraction has them. The port steps now judge them
+with a clock wire fitted to sign-off on two routed layouts, the chain ends
+are taken within 3 ps of the mean, and a port step may not take a leaf more
+than 8 ps ahead of the mean. At the clock tree of release 1.1's placement
+(run 35) every port register then lies within -6.5 to +13.0 ps of the mean
+at SS with the fitted wire, and global route has no overflow and 9.98 ps of
+setup; this was not routed. The clock-tree targets in the table below (hold
+buffers, port registers at 20 ps, area and full-load power) are those of
+release 1.2. Release 1.1 stays commit b7006da, whose files are unchanged.
 
 ## Targets and results
 
