@@ -446,7 +446,9 @@ Run 35's clock-tree database passes ``make check-chains`` (16 chains of
 run --only equiv -D stage=4_cts``, scan_en and test_mode held at 0, the
 scan outputs not compared). Its global route, at four threads, has no
 overflow on any layer, setup 9.98 ps at SS and 125 hold buffers, against
-run 28's 10.19 ps and 112.
+run 28's 10.19 ps and 112. ``make power-estimate`` of its clock-tree
+database gives 68.61 mW of standard cells at full load (run 28: 68.75 mW);
+the idle and half-load runs were not made for it.
 
 Not checked
 -----------
