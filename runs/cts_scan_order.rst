@@ -351,6 +351,18 @@ release 1.1's final database, which the fit did not see, gives 2.4 ps
 0.145 fF/um; why a lighter wire fits was not traced, and the value is a fit
 to these two layouts.
 
+A third layout came later: run 30's base layout (release 1.2 before its
+routed repair, run 29's tree), read by sign-off's clocks check alone
+(``signoff run --only clocks -D variant=base``) against run 30's
+clock-tree database read with the query. With the port wire the difference
+has a standard deviation of 2.2 ps at SS (largest 11.7 ps, sign-off 4.8 ps
+earlier on average) and 1.8 ps at FF, against 10.2 ps (32.8 ps) and 6.1 ps
+with M5. The largest misses sit in sub-decoder subtrees: the two
+``backend.subdecoder[11].unit.path_metrics`` port registers read +21.0 ps
+with the port wire and +30.4 ps at sign-off, 14 ps above the average
+difference, in the subtree whose level-2 nets drive about 13 leaf buffers
+each.
+
 **Changes.**
 
 - The port step and the port-leaf step judge the port registers with that
@@ -438,7 +450,10 @@ was 11.56 ps after the stage. Its port registers' worst is the north
 bank's +13.0 ps at SS. On run 28 sign-off put the north bank 3.9 ps
 earlier than this wire (standard deviation 0.8 ps), and all port registers
 4.6 ps earlier (2.3 ps), so about +9 ps at SS would follow, and the
-early side near -11 ps. That is a forecast: run 35 was not routed, and its port skew at sign-off,
+early side near -11 ps. The chain ends lie within 2.4 ps of the mean with
+the port wire, and sixteen of them sit in sub-decoder subtrees, where
+run 30 read up to 9.4 ps later at sign-off than the port wire
+(``subdecoder[11]``). That is a forecast: run 35 was not routed, and its port skew at sign-off,
 power, area and final hold-buffer count are not known.
 
 Run 35's clock-tree database passes ``make check-chains`` (16 chains of
