@@ -450,10 +450,10 @@ was 11.56 ps after the stage. Its port registers' worst is the north
 bank's +13.0 ps at SS. On run 28 sign-off put the north bank 3.9 ps
 earlier than this wire (standard deviation 0.8 ps), and all port registers
 4.6 ps earlier (2.3 ps), so about +9 ps at SS would follow, and the
-early side near -11 ps. The chain ends lie within 2.4 ps of the mean with
-the port wire, and sixteen of them sit in sub-decoder subtrees, where
-run 30 read up to 9.4 ps later at sign-off than the port wire
-(``subdecoder[11]``). That is a forecast: run 35 was not routed, and its port skew at sign-off,
+early side near -11 ps. Sixteen of run 35's port registers sit in
+sub-decoder subtrees, between -1.9 and +2.4 ps with the port wire, and
+run 30 read such registers up to 9.4 ps later at sign-off than the port
+wire (``subdecoder[11]``). That is a forecast: run 35 was not routed, and its port skew at sign-off,
 power, area and final hold-buffer count are not known.
 
 Run 35's clock-tree database passes ``make check-chains`` (16 chains of
