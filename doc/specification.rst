@@ -691,7 +691,9 @@ from the flip-flops of its clock, outside synchronizer pairs, that lie
 within 3 ps of the mean at SS and at FF with the port registers' wire, the
 nearest to the chain's end, even from another chain, so that the chains
 hold 819 to 828 flip-flops on release 1.1's placement. The chains take the scan ports from west to
-east by the place of their first flip-flop. A step of more than 20 um gets
+east by the place of their first flip-flop. A ``scan_out`` port whose old
+buffer also drove logic gets a BUFx2 of its own, so that every port that
+switches is driven by a buffer. A step of more than 20 um gets
 a BUFx2 beside the launching flip-flop, so
 that the flip-flop's QN, which often also drives a critical path, does not
 drive the long wire. Slew is then repaired once more for the scan nets, and

@@ -62,11 +62,20 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set sink [[$driver getInst] findITerm A]
     $sink disconnect
   } else {
-    set sink $bterm
-    $sink disconnect
+    # the port gets a buffer of its own, as buffer_ports gave it, so that
+    # the port is driven by a buffer and its net keeps the port's name
+    $bterm disconnect
     if {[$net getName] eq [$bterm getName]} {
       $net rename "scan_out_${index}_logic"
     }
+    set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $port_net
+    [$port_buffer findITerm Y] connect $port_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $port_buffer setLocation [$box xMin] [$box yMin]
+    $port_buffer setPlacementStatus PLACED
+    set sink [$port_buffer findITerm A]
   }
   lappend scan_outputs $sink
 }

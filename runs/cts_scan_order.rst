@@ -465,6 +465,33 @@ run 28's 10.19 ps and 112. ``make power-estimate`` of its clock-tree
 database gives 68.61 mW of standard cells at full load (run 28: 68.75 mW);
 the idle and half-load runs were not made for it.
 
+Scan-out port buffers
+---------------------
+
+Run 30, the release candidate of release 1.2 (release_1_2_candidate),
+failed sign-off's electrical check on one item:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 867 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[15]
+
+and its hand-off check failed on the same port, since the netlist joins it
+to the last flip-flop's net with an ``assign`` and the parasitics carry it
+under that net's name (``_009127_``). The scan order removes the old chain
+from each ``scan_out`` port; where the port's buffer also drove logic, it
+cut the port loose and then joined it straight to the new chain's last
+flip-flop. In run 30 that flip-flop stood near the port and no later
+repair buffered the net; in run 35 the same port got a buffer from slew
+repair. The port now gets a BUFx2 of its own (``scan_out_buffer_N``),
+whose output net takes the port's name. Run 36 is run 35's clock tree with
+that change: ``scan_out_buffer_15`` drives ``scan_out[15]``, every
+``scan_out`` port's net bears its name and has one buffer as its only
+driver and load, ``make check-chains`` passes (819 to 828), and the rest
+of the stage's figures equal run 35's (2,705 hold buffers, 11.56 ps of
+setup). Sign-off's equivalence check of its clock-tree database passes
+(``--only equiv -D stage=4_cts``).
+
 Not checked
 -----------
 

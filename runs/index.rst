@@ -90,6 +90,9 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       port step)
 35    8 ps bound for each port   global route 9.98      0         met    0         -     -          cts_scan_order
       leaf, 4 threads
+36    run 35 with a buffer of    clock tree   11.6      0         10.4   -         -     -          cts_scan_order
+      its own at each scan_out
+      port, 4 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
 Runs 31 to 35 are the third attempt at the port registers (cts_scan_order,
