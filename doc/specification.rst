@@ -702,20 +702,21 @@ timing repair follows.
 The clock tree and the scan order are held to these targets, which are the
 design's own and come on top of the limits above:
 
-================================================ =========================
-target                                           release 1.1 (run 25)
-================================================ =========================
-at most 4,000 hold buffers in the final netlist  12,790
-port registers within 20 ps of the mean at SS,   28.8 ps at SS, through the
-TT and FF, with no register moved by the routed  routed repair's register
-repair                                           move
-standard-cell area below release 1.1's           15,314.4 um2
-full-load standard-cell power below release      69.32 mW
+================================================ =========================== =========================
+target                                           release 1.1 (run 25)        run 30, not released
+================================================ =========================== =========================
+at most 4,000 hold buffers in the final netlist  12,790                      2,944
+port registers within 20 ps of the mean at SS,   28.8 ps at SS, through the  26.0 ps at SS, with four
+TT and FF, with no register moved by the routed  routed repair's register    registers moved by the
+repair                                           move                        routed repair
+standard-cell area below release 1.1's           15,314.4 um2                14,637.4 um2
+full-load standard-cell power below release      69.32 mW                    68.30 mW
 1.1's
-================================================ =========================
+================================================ =========================== =========================
 
 The idle and half-load ratios, the gating share and the SLVT share keep
-their limits.
+their limits. Run 30 failed sign-off on one scan-out port without a
+buffer, which the flow has fixed since; it was not released.
 
 
 Routed repair

@@ -75,6 +75,11 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
 29    run 28 with port leaves    clock tree   10.7      0         10.7   -         -     -          cts_scan_order
       moved within their gate,
       working copy, 6 threads
+30    dea557b, make signoff,     ECO route    9.9       0         9.2    0         0     14,637     release_1_2_candidate
+      clean clone beside the
+      locked limits, 8 threads
+      (fails sign-off: one
+      port without a buffer)
 31    port wire, chain ends      clock tree   11.6      0         10.6   -         -     -          cts_scan_order
       from their own chain,
       run 25's placement,
@@ -95,10 +100,17 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       port, 4 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
+Run 30 was the release run of release 1.2, ``make signoff`` from a clean
+clone of commit dea557b beside the locked limits. Its layout fails
+sign-off on one scan-out port left without a buffer (and the record check,
+which compares with release 1.1's record), so it was not released
+(release_1_2_candidate); the hold-buffer, area and power targets are met
+on it, the port-register target is not.
 Runs 31 to 35 are the third attempt at the port registers (cts_scan_order,
 "Port registers, attempt 3"): a clock wire fitted to sign-off for judging
-them, chain ends near the mean, and a stricter port step. They ran beside
-run 30 and were not routed; the flow on ``main`` has run 35's steps.
+them, chain ends near the mean, and a stricter port step. Run 36 adds a
+buffer of its own at each scan-out port. They ran beside run 30 and were
+not routed; the flow on ``main`` has run 36's steps.
 Runs 26 to 29 are trials of the scan order after the clock tree on run 25's
 placement (cts_scan_order). The first version of the step broke one
 scan-out net, so run 26 was stopped in detailed routing. Run 27 added a

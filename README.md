@@ -35,29 +35,32 @@ the kit's deck on 84 of the die's 420 windows (see Release 1.1).
 
 The flow on `main` has changed since release 1.1 and has not been signed
 off. The scan chains are now stitched again after the clock tree, in the
-tree's own order (runs/, cts_scan_order). On release 1.1's placement the
-clock tree's hold repair then inserted 2,915 buffers where it had inserted
-12,074, with setup met at the clock tree and at global route (run 28).
-Leaves of port registers are then moved within their own gate's tree, and
-at the clock tree every port register lies within 20 ps of the mean at SS
-and FF with the flow's own wire estimate (run 29); routing is yet to show
-whether that margin holds. Run 28's base layout, routed without the routed
-repair, met setup and hold in `signoff run` with 3,027 hold buffers and
-68.34 mW of standard-cell power at full load, but its port skew was 36.7 ps
-(runs/, cts_scan_order).
-A third attempt at the port registers followed (runs 31 to 35, runs/,
-cts_scan_order, "Port registers, attempt 3"). Sign-off counts each chain's
-first and last flip-flop as port registers, which the flow's steps did not,
-and the flow's M5 clock-wire estimate placed the port registers up to 31 ps
-from where sign-off's extraction has them. The port steps now judge them
-with a clock wire fitted to sign-off on two routed layouts, the chain ends
-are taken within 3 ps of the mean, and a port step may not take a leaf more
-than 8 ps ahead of the mean. At the clock tree of release 1.1's placement
-(run 35) every port register then lies within -6.5 to +13.0 ps of the mean
-at SS with the fitted wire, and global route has no overflow and 9.98 ps of
-setup; this was not routed. The clock-tree targets in the table below (hold
-buffers, port registers at 20 ps, area and full-load power) are those of
-release 1.2. Release 1.1 stays commit b7006da, whose files are unchanged.
+tree's own order, and leaves of port registers move within their own
+gate's tree (runs/, cts_scan_order). Run 30, the release run of release 1.2
+(`make signoff` in a clean clone of commit dea557b beside the locked
+limits), met three of the four clock-tree targets: 2,944 hold buffers in
+the final netlist (release 1.1: 12,790), 14,637 um2 of standard cells
+(15,314) and 68.30 mW of standard cells at full load (69.32). It missed
+the port-register target (26.0 ps at SS, with four registers moved by the
+routed repair), and it ends **SIGNOFF FAIL**: the scan order left
+`scan_out[15]` without a buffer of its own, which sign-off's electrical
+check and the hand-off check reject (runs/, release_1_2_candidate). It is
+not released, and release 1.1 stays commit b7006da, whose files are
+unchanged.
+
+After run 30 the flow on `main` gives every `scan_out` port a buffer of
+its own, and makes a third attempt at the port registers (runs 31 to 36,
+runs/, cts_scan_order, "Port registers, attempt 3"). Sign-off counts each
+chain's first and last flip-flop as port registers, which the flow's steps
+did not, and the flow's M5 clock-wire estimate placed the port registers
+up to 31 ps from where sign-off's extraction has them. The port steps now
+judge them with a clock wire fitted to sign-off (checked on three routed
+layouts), the chain ends are taken within 3 ps of the mean, and a port
+step may not take a leaf more than 8 ps ahead of the mean. At the clock
+tree of release 1.1's placement every port register then lies within -6.5
+to +13.0 ps of the mean at SS with the fitted wire, and global route has
+no overflow and 9.98 ps of setup (run 35). None of this was routed:
+release 1.2 is still to be cut from a `make signoff` of this flow.
 
 ## Targets and results
 
@@ -87,10 +90,10 @@ as the specification states it), so those figures are estimates.
 | scan | 16 chains within 10%, shifted in simulation | 16 chains of 825 or 826 (1.001); all 16 shift in the routed netlist | `make check-chains`, `make scan-shift` |
 | four-state reset | no unknown control output after reset | pass | `make reset-x` |
 | hand-off views | every view read back | pass | `make handoff` |
-| hold buffers (clock-tree target) | at most 4,000 in the final netlist | 12,790 (missed) | `make tree-targets` |
-| port registers (clock-tree target) | 20 ps of the mean at SS, TT and FF, none moved by the routed repair | 28.8 ps, one register moved (missed) | `make tree-targets` |
-| standard-cell area (clock-tree target) | below release 1.1's 15,314.4 um2 | 15,314.4 um2 (release 1.1 itself) | `make tree-targets` |
-| full-load power (clock-tree target) | standard cells below release 1.1's 69.32 mW | 69.32 mW (release 1.1 itself) | `make tree-targets` |
+| hold buffers (clock-tree target) | at most 4,000 in the final netlist | 12,790 (missed); run 30, not released: 2,944 | `make tree-targets` |
+| port registers (clock-tree target) | 20 ps of the mean at SS, TT and FF, none moved by the routed repair | 28.8 ps, one register moved (missed); run 30: 26.0 ps, four moved (missed) | `make tree-targets` |
+| standard-cell area (clock-tree target) | below release 1.1's 15,314.4 um2 | 15,314.4 um2 (release 1.1 itself); run 30: 14,637.4 um2 | `make tree-targets` |
+| full-load power (clock-tree target) | standard cells below release 1.1's 69.32 mW | 69.32 mW (release 1.1 itself); run 30: 68.30 mW | `make tree-targets` |
 
 Power on the sustained window was 116.5 mW, of which 47.2 mW are the
 memories' stated estimates; half load drew 90.2 mW and idle 52.5 mW
