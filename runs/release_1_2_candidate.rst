@@ -115,7 +115,7 @@ routed repair moved (+32.2 ps before the move); at TT and FF it is
 Project checks
 --------------
 
-The own checks read so far (``build/logs/own-checks.log``):
+The own checks and the clock-tree targets (``build/logs``):
 
 .. code-block:: text
 
@@ -123,13 +123,21 @@ The own checks read so far (``build/logs/own-checks.log``):
    slvt share: 19425 of 106494 logic cells, 18.24%, limit at most 25.0% PASS
    utilization at floorplan: 54.74%, limit 54.0% within 1.0 points PASS
    chain balance: 16 chains of 825 to 826 flops, max/min 1.001, limit at most 1.10 PASS
+   power ratios: idle 7.67% (limit at most 16%), half 62.00% (limit at most 65%) of full load PASS
+   port skew: 26.0 ps from the mean arrival, limit at most 30 ps PASS
+   own checks: pass
+   hold buffers: 2944 in the final netlist, at most 4000 PASS
+   port registers: 26.0 ps from the mean at the worst corner, at most 20 FAIL
+   standard-cell area: 14637.43 um2, below 15314.36 PASS
+   registers moved by the routed repair: 4, none allowed FAIL
+   full-load standard-cell power: 68.30 mW, below 69.32 PASS
+   tree targets: FAIL
 
-The power ratios (three power runs), the port-skew check, ``make
-tree-targets``, the scan shift and the four-state reset check were still
-running when this record was written; their figures are not in it. The
-hold-buffer count above is read from the final netlist (cells named
-``hold*``), and the standard-cell power is sign-off's total less its
-memory power.
+Against release 1.1 the idle ratio moved from 8.00% to 7.67% and the half
+ratio from 62.13% to 62.00%; the gating share is unchanged and the SLVT
+share rose from 16.85% to 18.24% (the cause was not traced). The scan
+shift and the four-state reset check were still running when this record
+was written; their results are not in it.
 
 Hand-off
 --------
