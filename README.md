@@ -54,8 +54,8 @@ runs/, cts_scan_order, "Port registers, attempt 3"). Sign-off counts each
 chain's first and last flip-flop as port registers, which the flow's steps
 did not, and the flow's M5 clock-wire estimate placed the port registers
 up to 31 ps from where sign-off's extraction has them. The port steps now
-judge them with a clock wire fitted to sign-off (checked on three routed
-layouts), the chain ends are taken within 3 ps of the mean, and a port
+judge them with a clock wire fitted to sign-off on one routed layout and
+checked on two others, the chain ends are taken within 3 ps of the mean, and a port
 step may not take a leaf more than 8 ps ahead of the mean. At the clock
 tree of release 1.1's placement every port register then lies within -6.5
 to +13.0 ps of the mean at SS with the fitted wire, and global route has
@@ -68,7 +68,9 @@ Figures come from run 25, the release run of release 1.1 (`make
 signoff` in a clean clone of commit b7006da at eight threads; runs/,
 release_1_1). Timing, power and IR drop
 rest on the abstract SRAM views (typical timing only, derated by 10%; power
-as the specification states it), so those figures are estimates.
+as the specification states it), so those figures are estimates. The rows
+of the clock-tree targets also give run 30's figures, a layout that failed
+sign-off and is not released (runs/, release_1_2_candidate).
 
 | target | limit | measured | source |
 |---|---|---|---|
