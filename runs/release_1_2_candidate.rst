@@ -36,7 +36,7 @@ dea557b and is not in this run.
 Run
 ---
 
-``make signoff`` started at 10:01. Beside it ran the clock-tree trials of
+``make signoff`` ran from 10:01 to 15:23 (321 minutes). Beside it ran the clock-tree trials of
 runs 31 to 36 at four threads, a clocks-only sign-off of its base layout
 and a CI rehearsal, so its times are longer than on a quiet machine. The placed database equals release 1.1's
 (``3_5_place_dp`` sha1 06def89a...), and the clock tree repeats run 29's
@@ -136,8 +136,19 @@ The own checks and the clock-tree targets (``build/logs``):
 Against release 1.1 the idle ratio moved from 8.00% to 7.67% and the half
 ratio from 62.13% to 62.00%; the gating share is unchanged and the SLVT
 share rose from 16.85% to 18.24% (the cause was not traced). The scan
-shift and the four-state reset check were still running when this record
-was written; their results are not in it.
+shift (all 16 chains through the routed netlist) and the four-state reset
+check pass:
+
+.. code-block:: text
+
+   chain 15:  825 flops, 0 lockup latches, inverted, 1716 bits, pass
+   SCAN_SHIFT PASS
+   RESET_X PASS
+   make signoff took 321 minutes
+   make: *** [Makefile:74: signoff] Error 1
+
+``make signoff`` exits non-zero because sign-off, the hand-off check and
+the clock-tree targets failed; every step ran.
 
 Hand-off
 --------
