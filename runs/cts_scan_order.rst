@@ -492,12 +492,85 @@ of the stage's figures equal run 35's (2,705 hold buffers, 11.56 ps of
 setup). Sign-off's equivalence check of its clock-tree database passes
 (``--only equiv -D stage=4_cts``).
 
+The ``subdecoder[11]`` subtree, traced
+--------------------------------------
+
+Run 39 is ``make subtree-probe`` (``flow/subtree_probe.tcl``) on run 30's
+final layout, once with sign-off's SS parasitics from run 30's sign-off
+run and once with the fitted clock wire on the same layout, and once on
+the clock tree of run 36 with the fitted wire. It lists every net under
+the gates of ``backend.subdecoder[11]`` and, for comparison,
+``backend.subdecoder[5]``, a gate of the same size whose registers sign-off
+puts where the estimate does. Offsets are from the mean register arrival
+of ``core_clk`` at SS; "span" is the half perimeter of the net's pins.
+
+.. code-block:: text
+
+   subtree: level 1 clknet_0_backend.subdecoder\[11\]... driver BUFx12_ASAP7_75t_L -105.6 ps, 2 buffers, 0 registers, span 70.4 um, slowest input 24.0 ps
+   subtree: level 2 clknet_1_1_0_backend.subdecoder\[11\]... driver BUFx12_ASAP7_75t_L -70.5 ps, 2 buffers, 0 registers, span 35.9 um, slowest input 25.4 ps
+   subtree: level 3 clknet_2_1__leaf_backend.subdecoder\[11\]... driver BUFx12_ASAP7_75t_L -29.6 ps, 17 buffers, 0 registers, span 94.4 um, slowest input 90.2 ps
+   subtree: level 3 clknet_2_0__leaf_backend.subdecoder\[11\]... driver BUFx12_ASAP7_75t_L -33.5 ps, 15 buffers, 0 registers, span 80.6 um, slowest input 91.1 ps
+   subtree: level 4 clknet_leaf_44_backend.subdecoder\[11\]... driver BUFx12_ASAP7_75t_L +24.8 ps, 0 buffers, 6 registers, span 3.5 um, slowest input 16.3 ps registers +24.9 to +25.2
+
+(run 30's final layout with sign-off's parasitics, net names shortened).
+By level, sign-off minus the fitted wire on the same layout:
+
+============================ ============= ============ ============= ===================
+level (run 30, final layout) nets          sign-off     sign-off      branch nets: leaf
+                                           offset (ps)  minus fitted  buffers, span, and
+                                                        wire (ps)     slowest input at SS
+============================ ============= ============ ============= ===================
+``subdecoder[11]`` gate      1             -135.0       -4.0
+level 1                      1             -105.6       -3.3
+level 2                      2             -72.0, -70.5 -2.3 to +0.1
+level 3 (branch nets)        4             -33.5 to     -1.8 to +5.8  10 to 17, 66 to 94
+                                           -25.9                      um, 61 to 91 ps
+leaf buffers                 53            +13.0 to     +1.8 to +15.7
+                                           +39.7
+``subdecoder[5]`` gate       1             -139.3       -10.4
+level 1                      1             -110.2       -10.3
+level 2 (branch nets)        4             -70.5 to     -8.6 to -6.9  9 to 18, 64 to 91
+                                           -67.5                      um, 72 to 120 ps
+leaf buffers                 54            -33.4 to     -4.9 to +3.1
+                                           +17.1
+============================ ============= ============ ============= ===================
+
+What the trace shows:
+
+- ``subdecoder[11]``'s subtree has one buffer level more than
+  ``subdecoder[5]``'s: the builder put two buffers on its 70 um level-1
+  net, and four below them, so that its registers sit four buffers below
+  the gate against three.
+- In both subtrees the error of the fitted wire grows at the last branch
+  level, the nets that drive 9 to 18 leaf buffers over 64 to 94 um with
+  61 to 120 ps of slew at their slowest input: from the branch driver to
+  the leaf buffer's output, sign-off reads 2 to 16 ps more than the
+  estimate.
+- In ``subdecoder[5]`` that is offset by its gate and first levels, which
+  sign-off reads 7 to 10 ps earlier than the estimate. In
+  ``subdecoder[11]`` the gate reads 4 ps earlier and the extra level's
+  short nets read as estimated, so nothing offsets it, and its leaves end
+  1.8 to 15.7 ps later than the fitted wire puts them.
+- The fitted wire is one resistance and capacitance for the whole tree,
+  so it is right on average and wrong by subtree. The port steps cannot
+  see this error.
+- On run 36's clock tree, which the release run of release 1.2 rebuilt
+  byte for byte (run 37), the same subtree has the same shape: branch nets
+  of 12, 9, 17 and 15 leaf buffers, with 45 to 78 ps at their slowest input
+  by the fitted wire, and leaves from -11.4 to +21.9 ps of the mean.
+
+The structural change that follows is to split the gated subtrees' branch
+nets into nets of fewer leaf buffers, which cuts their slew and the part
+of the delay that the estimate misses, and to keep the segment buffers of
+a gate's first net from adding a level. It was not tried: it changes every
+gate's subtree and needs a routed run of its own.
+
 Not checked
 -----------
 
 Run 26 was stopped in detailed routing, so its routed figures are unknown.
 Run 28 was not taken through the routed repair, and run 29 (the
-port-leaf step) was routed only as release 1.2's run 30 (release_1_2).
+port-leaf step) was routed only as run 30 (release_1_2_candidate).
 Runs 31 to 35 (attempt 3) went to the clock tree, and run 35 to global
 route; none was routed, so attempt 3 has no sign-off figure.
 Full-load power was not estimated for runs 26 and 27, because their

@@ -98,8 +98,33 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
 36    run 35 with a buffer of    clock tree   11.6      0         10.4   -         -     -          cts_scan_order
       its own at each scan_out
       port, 4 threads
+37    cfed24b, make signoff,     global route 10.4      0         12.0   0         -     -          cts_scan_order
+      clean clone beside the
+      locked limits, 8 threads
+      (release run of release
+      1.2, running)
+38    b7006da (release 1.1)      global route -         -         -      0         -     -          release_1_2
+      rebuilt: synthesis to
+      placement from a clean
+      clone, tree and global
+      route from release 1.1's
+      placement, 8 threads
+39    subtree probe of run 30's  routed       -         -         -      -         -     -          cts_scan_order
+      final layout and run 36's
+      tree, subdecoder[11] and
+      subdecoder[5]
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
+Run 37 is the release run of release 1.2, ``make signoff`` from a clean
+clone of commit cfed24b (attempt 3 and the scan-out buffers) beside the
+locked limits; its clock tree equals run 36's byte for byte, and its
+global route has no overflow, 10.4 ps of setup and 118 hold buffers.
+Run 38 rebuilt release 1.1's commit: from a clean clone, its synthesis,
+floorplan and placement databases equal release 1.1's byte for byte, and
+its clock tree and global route, built from release 1.1's placement, do
+too; detailed routing was not run again. Run 39 traces the
+``subdecoder[11]`` subtree against a gate of the same size
+(cts_scan_order, "The subdecoder[11] subtree, traced").
 Run 30 was the release run of release 1.2, ``make signoff`` from a clean
 clone of commit dea557b beside the locked limits. Its layout fails
 sign-off on one scan-out port left without a buffer (and the record check,

@@ -188,6 +188,7 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 | `make congestion-layers`, `make congestion-image` | wire demand by layer at the transmit column, and the global-route congestion picture |
 | `make handoff` | GDS, netlist, LEF, SS and FF Liberty, SPEF and SDC in `build/handoff`, with their check |
 | `make clock-probes` | after `signoff run`: the mean clock arrival, the routed repair's port-register leaf buffers with their feeding nets, and the wire delay a micron of two-pin nets, with sign-off's parasitics |
+| `make subtree-probe` | the clock subtree under chosen gates (`PROBE_GATES`), net by net, with sign-off's SS parasitics or the port steps' fitted clock wire (`PROBE_SPEF_SS=`) |
 | `make own-checks` | gating share, SLVT share, utilization, chain balance, idle and half-load power ratios, port skew against 30 ps |
 | `make tree-targets` | after `make own-checks`: hold buffers in the final netlist, port registers against 20 ps at every corner with none moved by the routed repair, standard-cell area and full-load power against release 1.1's |
 | `make scan-shift` | shifts a pattern through all 16 chains of the final netlist |
