@@ -98,11 +98,11 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
 36    run 35 with a buffer of    clock tree   11.6      0         10.4   -         -     -          cts_scan_order
       its own at each scan_out
       port, 4 threads
-37    cfed24b, make signoff,     global route 10.4      0         12.0   0         -     -          cts_scan_order
+37    cfed24b, make signoff,     ECO route    4.1       0         8.8    0         0     14,634     release_1_2
       clean clone beside the
       locked limits, 8 threads
       (release run of release
-      1.2, running)
+      1.2)
 38    b7006da (release 1.1)      global route -         -         -      0         -     -          release_1_2
       rebuilt: synthesis to
       placement from a clean
@@ -117,8 +117,12 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
 
 Run 37 is the release run of release 1.2, ``make signoff`` from a clean
 clone of commit cfed24b (attempt 3 and the scan-out buffers) beside the
-locked limits; its clock tree equals run 36's byte for byte, and its
-global route has no overflow, 10.4 ps of setup and 118 hold buffers.
+locked limits; its clock tree equals run 36's byte for byte, its global
+route has no overflow, 10.4 ps of setup and 118 hold buffers, and the
+routed repair moved no register. Its sign-off fails only the record check
+against release 1.1's record (area 4.4% lower); ``--record`` then wrote
+the new record and passed (release_1_2). Port registers lie within
+16.6 ps of the mean at SS, 13.9 ps at TT and 12.9 ps at FF.
 Run 38 rebuilt release 1.1's commit: from a clean clone, its synthesis,
 floorplan and placement databases equal release 1.1's byte for byte, and
 its clock tree and global route, built from release 1.1's placement, do

@@ -1,12 +1,108 @@
 Release 1.2
 ===========
 
-Run 37 is the release run of release 1.2: ``make signoff`` at eight
-threads in a fresh clone of commit cfed24b, placed beside the locked limits
-so that sign-off's lock check applies. Its clock tree equals run 36's byte
-for byte (``4_cts.odb`` MD5 4f5c0fde0fca2d3c067826c0be7a1758), and its
-global route has no overflow, 10.4 ps of setup and 12.0 ps of hold, with
-118 hold buffers.
+Release 1.2 is the layout of run 37: ``make signoff`` at eight threads in
+a fresh clone of commit cfed24b, placed beside the locked limits so that
+sign-off's lock check applies. Nothing changed in the clone during the run.
+Every figure below comes from that run and the runs on its layout that
+follow. Timing, power and IR figures rest on the abstract SRAM views and
+are estimates.
+
+Release commit
+--------------
+
+Against release 1.1 (b7006da), the flow inputs of cfed24b change only the
+clock-tree stage and the project's checks:
+
+.. code-block:: text
+
+   git diff --stat b7006da cfed24b -- rtl constraints flow scripts signoff Makefile design.json models tb
+    Makefile                      |   2 +-
+    flow/clock_procs.tcl          |  18 +++
+    flow/cts_ports.tcl            |  28 +++-
+    flow/cts_post.tcl             |  47 ++----
+    flow/port_leaves.tcl          | 111 ++++++++++++++
+    flow/scan_order.tcl           | 331 ++++++++++++++++++++++++++++++++++++++++++
+    flow/scan_procs.tcl           | 145 ++++++++++++++++++
+    flow/scan_stitch.tcl          | 143 +-----------------
+    scripts/check_tree_targets.py |  78 ++++++++++
+    scripts/layout_checks.mk      |   9 ++
+    10 files changed, 727 insertions(+), 185 deletions(-)
+
+These are the scan order after the clock tree, the port-leaf step, the
+third attempt at the port registers (fitted clock wire, chain ends near the
+mean, the bounded port step) and the scan-out port buffers (cts_scan_order,
+runs 28 to 36), the placement-time stitch moved into shared procedures, and
+``make tree-targets``, which ``make signoff`` runs. The RTL, the
+constraints, the test benches and the sign-off configuration are those of
+release 1.1.
+
+Release run
+-----------
+
+``make signoff`` started at 15:53. The base flow ended at 18:34; its
+placement equals release 1.1's (``3_5_place_dp.odb`` MD5
+db022659ea366274e2505665db6d8a72) and its clock tree equals run 36's
+(``4_cts.odb`` MD5 4f5c0fde0fca2d3c067826c0be7a1758, 2,705 hold buffers at
+the tree). Global route had no overflow, 10.4 ps of setup and 12.0 ps of
+hold, with 118 hold buffers; detailed routing ended with 0 violations in 98
+minutes (peak 35.3 GB). Run 38 ran beside it at a lower priority until
+17:02, and the probes of run 39, at two threads, between 16:10 and 17:00.
+
+.. code-block:: text
+
+   097d4bb022e97743dddb9fd2f4ddc479  build/flow/results/asap7/turmeric/base/5_2_route.odb
+   e4f8c3401764b0128017ec75a6a30f62  build/flow/results/asap7/turmeric/eco/6_final.odb
+
+The routed repair moved no register:
+
+.. code-block:: text
+
+   eco: 792 port registers, mean arrival 411.7 ps at the slow corner
+   eco: 0 port registers moved; worst estimated of those beyond 29 ps now 0.0 ps
+   eco: 0 clock leaves split
+   [INFO RSZ-0032] Inserted 116 hold buffers.
+   eco: 148 cells new, moved or resized, 281 nets routed again
+
+Its detailed route ended with 0 violations in 104 minutes (peak 35.8 GB),
+and ``make handoff`` passed at 20:39. The sign-off run of ``make
+signoff`` (``build/logs/signoff.log``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 751 s
+   PASS  slack        36 of 36 items passed, 760 s
+   PASS  drc          3 of 3 items passed, 1281 s
+           note: the deck ran on 84 of the die's 420 windows; --seed draws others
+           note: 41352 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  clocks       16 of 16 items passed, 1508 s
+   PASS  routing      6 of 6 items passed, 1881 s
+   FAIL  record       19 of 21 items passed, 0 s
+           fail cell_area_um2: 14634, recorded as 15314 (within 306)
+           fail excepted_endpoints: 251, recorded as 271 (within 0.02)
+   SIGNOFF FAIL turmeric (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but the record passes. The record check compares with the
+committed record, which was release 1.1's; the issue's area target asks
+for a lower area, and the cell area fell by 4.4%, beyond the record's 2%.
+The excepted endpoints fell from 271 to 251. The cross-clock exceptions of
+the constraints cover scan inputs that are fed from the other clock, and
+the new scan order changes clock once (one lockup latch) where release
+1.1's changed it six times; that this accounts for the 20 endpoints is
+likely but was not traced endpoint by endpoint.
+
+Release bars and record
+-----------------------
+
+The record is rewritten from the release layout first, and the release
+bars are then run against it:
+
+- ``signoff run --record`` (four threads, from 20:35 to 21:23, beside
+  ``make signoff``'s own sign-off run and checks): **SIGNOFF PASS**, 28
+  checks passed, record N/A because it was written and not compared.
+  runs/signoff.csv is committed and replaces release 1.1's record; seven
+  figures changed (cell area, excepted endpoints, hold, power, setup,
+  timed endpoints, wire length).
 
 Release 1.1's commit rebuilt
 ----------------------------
