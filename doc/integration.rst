@@ -5,9 +5,9 @@ Integration notes
 symbols over four instances, so the die carries 16. Ports and registers are
 in the interface description (Turmeric-MLSE interface, all sections).
 
-The figures come from release 1.1: run 25 of the run records, ``make
-signoff`` at eight threads in a clean clone of commit b7006da, and the
-hand-off, sign-off and power runs on its layout (run records, Release 1.1).
+The figures come from release 1.2: run 37 of the run records, ``make
+signoff`` at eight threads in a clean clone of commit cfed24b, and the
+hand-off, sign-off and power runs on its layout (run records, Release 1.2).
 That layout is signed off (SIGNOFF PASS). Every figure that rests on the
 memories' abstract views (timing, memory power, IR drop) is an estimate.
 
@@ -91,24 +91,24 @@ clock          corner mean arrival,    farthest port      mean arrival,    earli
                       all registers    register from the  hand-off session clock pin of the
                       (sign-off, ps)   mean (sign-off)    (ps)             model (ps)
 ============== ====== ================ ================== ================ ==================
-``core_clk``   SS     371.3            +28.8 ps           343.3            128.0 / 411.5
-``core_clk``   TT     277.1            +23.2 ps           -                -
-``core_clk``   FF     224.1            +20.6 ps           214.2            78.8 / 255.6
-``fabric_clk`` SS     147.3            -5.0 ps            124.3            117.3 / 128.5
-``fabric_clk`` TT     107.4            -3.6 ps            -                -
-``fabric_clk`` FF     85.7             -2.7 ps            77.3             73.4 / 80.5
+``core_clk``   SS     385.3            -16.5 ps           357.0            129.4 / 419.4
+``core_clk``   TT     287.5            -13.9 ps           -                -
+``core_clk``   FF     232.5            -12.9 ps           222.5            79.6 / 273.3
+``fabric_clk`` SS     146.4            -3.8 ps            123.3            117.2 / 127.8
+``fabric_clk`` TT     106.9            -2.9 ps            -                -
+``fabric_clk`` FF     85.4             -2.4 ps            77.0             73.3 / 80.0
 ============== ====== ================ ================== ================ ==================
 
 The first two columns come from sign-off's clocks check of the release
-layout, over 783 port registers of ``core_clk`` and 80 of ``fabric_clk``
+layout, over 790 port registers of ``core_clk`` and 80 of ``fabric_clk``
 in the function mode; the farthest port register is
-``bridge_reset_sync.stage2`` at SS and TT and ``passthrough.north_bank[235]``
-at FF for ``core_clk``, and ``fabric_reset_sync.stage2`` for
-``fabric_clk``, within the specification's 30 ps at every corner. The
+``backend.output_port.out_data[21]`` at every corner for ``core_clk``, and
+``ahb_slave.error_level`` for ``fabric_clk``, within the specification's
+30 ps at every corner and within the clock-tree target of 20 ps. The
 hand-off column is the mean that the hand-off sessions write beside the
 timing models (``turmeric_ss_clocks.txt``, ``turmeric_ff_clocks.txt``),
 which the hand-off SDC's port delays take as their reference. It is read
-with the flow's parasitics and lies 28 ps (SS) and 10 ps (FF) below
+with the flow's parasitics and lies 28.3 ps (SS) and 10.0 ps (FF) below
 sign-off's mean for ``core_clk``; the cause of that difference was not
 traced for this release. The last column holds the rising
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models.
@@ -116,11 +116,12 @@ The arcs of the timing models already count from the clock pin, so chip
 timing with the models needs no latency of its own for the block.
 
 The hand-off check found every port arc of both timing models within its
-budget (Hand-off views). At SS the tightest are ``in_ready`` (430.3 ps of
-570 ps clock-to-output), ``out_valid`` (420.8 of 520), ``in_valid`` (394.7
-of 570 setup) and ``tx_out[231]`` (199.8 of 420). At FF the check reads
-every hold and clock-to-output figure at -10 ps or less, and the nearest is
-``haddr[11]`` hold at -30.8 ps.
+budget (Hand-off views). At SS the tightest are ``out_ready`` (387.8 ps of
+520 ps setup), ``in_ready`` (393.1 of 570 clock-to-output), ``in_valid``
+(391.4 of 570 setup), ``out_valid`` (350.4 of 520 clock-to-output) and, on
+the transmit bus, ``tx_in[171]`` (201.6 of 420 setup) and ``tx_out[8]``
+(174.2 of 420). At FF the check reads every hold and clock-to-output figure
+at -10 ps or less, and the nearest is ``haddr[11]`` hold at -31.1 ps.
 
 The two domains meet only inside the block, in the AHB handshake, with paths
 bounded to 1.0 ns and no hold check. The chip level needs no exception for
@@ -174,7 +175,7 @@ Power
 
 Power of one instance at TT in the function mode, over the steady window of
 each bench run, from the power runs of the release layout (run records,
-Power reports of release 1.1). The memory figures are the specification's
+Release 1.2). The memory figures are the specification's
 stated power (8 mW for a 256 x 128, 3 mW for a two-port macro), with the
 switching power of the nets that the memories drive, and are estimates.
 
@@ -182,15 +183,15 @@ switching power of the nets that the memories drive, and are estimates.
 load      bench run                   standard cells memories     total mW
                                       mW             mW (est.)    (16 instances)
 ========= =========================== ============== ============ ==============
-full      sustained workload          69.32          47.15        116.48 (1,864)
-half      ``in_valid`` half the       43.07          47.09        90.16 (1,443)
+full      sustained workload          68.23          47.15        115.38 (1,846)
+half      ``in_valid`` half the       42.30          47.08        89.39 (1,430)
           cycles
-idle      ``in_valid`` low, transmit  5.54           47.00        52.54 (841)
+idle      ``in_valid`` low, transmit  5.24           47.00        52.24 (836)
           bus at full activity
 ========= =========================== ============== ============ ==============
 
 Power was not computed at SS or FF, and the gate-level runs have no cell
-delays, so glitch power is left out. Half load is 62.13% and idle 8.00% of
+delays, so glitch power is left out. Half load is 62.01% and idle 7.67% of
 full load (standard cells), within the limits of 65% and 16%.
 
 Power grid
@@ -209,7 +210,7 @@ M9 straps                         vertical, 1.6 um wide, 2.4 um apart, one VDD a
                                   one VSS in every 8 um
 M9 offset                         first strap centred 2 um east of the core edge,
                                   which is at x = 2.16 um
-M9 strap centres (release 1.1     VSS at x = 4.16 + 8k um (35 straps), VDD at
+M9 strap centres (release 1.2     VSS at x = 4.16 + 8k um (35 straps), VDD at
 abstract)                         x = 8.16 + 8k um (34 straps), y = 2.12 to 139.90 um
 cell rails                        M1 and M2, 18 nm wide on the 0.54 um row pitch
 memory grid                       M8 horizontal, 1.6 um wide, 3.4 um apart, 10 um
@@ -221,7 +222,7 @@ memory grid                       M8 horizontal, 1.6 um wide, 3.4 um apart, 10 u
 The specification allows 3% static IR drop per rail inside the block,
 measured from the M9 straps with ideal supplies. That is the block's share
 of the chip's budget, and the drop of the chip grid down to the M9 straps
-adds to it. The release run drops 1.38% (9.63 mV, VSS) and 1.03% (7.23 mV,
+adds to it. The release run drops 1.30% (9.11 mV, VSS) and 1.04% (7.27 mV,
 VDD) at worst, with the memories at the specification's stated power, an
 estimate because it rests on those figures. The first routed layout, with
 an earlier grid, dropped 8.66%.
@@ -236,46 +237,52 @@ runs from ``scan_in[i]`` to ``scan_out[i]``.
 ============ ============ =============== =====================================
 chains       length       output          lockup latch
 ============ ============ =============== =====================================
-0, 5, 10     826 flops    not inverted    in chain 5
-others       825 flops    inverted        in chains 2, 3, 4, 6 and 7
+0, 1, 6, 7,  827 flops    inverted        none
+10
+2            821 flops    inverted        none
+3            824 flops    not inverted    one
+4, 14        828 flops    not inverted    none
+5, 8, 12     825 flops    inverted        none
+9            819 flops    inverted        none
+11           824 flops    not inverted    none
+13           826 flops    not inverted    none
+15           823 flops    inverted        none
 ============ ============ =============== =====================================
 
 The scan flip-flops have only an inverted output, so a chain of odd length
-inverts the shifted data. The lockup latches sit where a chain passes from
-``fabric_clk`` to ``core_clk`` flip-flops. A full load or unload takes 826
+inverts the shifted data. The lockup latch sits where chain 3 passes from
+``fabric_clk`` to ``core_clk`` flip-flops. A full load or unload takes 828
 shift cycles. The chain lengths and latches are those that ``make
 check-chains`` read from the release layout, and all 16 chains were shifted
 through in a simulation of its netlist (``make scan-shift`` in the release
 run).
 
-Known weaknesses of release 1.1
+Known weaknesses of release 1.2
 -------------------------------
 
 The release layout passes sign-off and every project check. These are its
 known weaknesses, with the figures of the release run:
 
-- Port registers lie within 28.8 ps of the mean arrival at SS, 1.2 ps
-  inside the specification's 30 ps. That is reached only because the
-  routed repair moves one port register,
-  ``backend.subdecoder[11].unit.path_metrics[37]``, onto a leaf buffer of
-  its own (from +32.3 ps of the mean to +20.1 ps). The worst are now the
-  two stages of ``bridge_reset_sync``.
-- The clock gate of ``backend.subdecoder[11]`` drives level-2 nets of
-  about 13 leaf buffers over about 60 um each. The one probed in the
-  release layout has 69.4 ps of slew at SS at its slowest input pin, and
-  the gate's 54 leaves lie between +12.8 and +46.9 ps of the mean arrival
-  (run records, Release 1.1).
-- The netlist holds 12,790 hold buffers, 11% of its 115,805 logic cells.
-  Of them, 9,521 lead only to scan inputs, where a flip-flop's output drives
-  the next one's scan input directly, and another 770 to scan inputs and
-  logic.
-- Clock skew is 98.7 ps, a tenth of the period, because the gated branches
-  arrive about 100 ps ahead of the ungated register leaves.
+- Setup at SS has 4.1 ps of margin (release 1.1: 15.1 ps), on the path
+  from ``backend.control.step_count[0]`` to
+  ``backend.subdecoder[14].unit.code_back1[0]``. Hold at FF has 8.8 ps.
+- The clock gate of ``backend.subdecoder[11]`` has one buffer level more
+  than the other gates of its size, and its four branch nets drive 9 to 17
+  leaf buffers over 66 to 94 um, with up to 91 ps of slew at SS at their
+  slowest input with sign-off's parasitics; the branch nets of
+  ``backend.subdecoder[5]`` reach 118 ps. The gate's registers lie from
+  -1.4 to +26.5 ps of the mean arrival that the probe reads (run records,
+  Clock tree trace and scan order after the tree, "The subdecoder[11]
+  subtree, traced"). Its port registers are within the 16.6 ps that
+  sign-off reads for all port registers.
+- Clock skew is 95.9 ps, a tenth of the period, because the gated branches
+  arrive ahead of the ungated register leaves.
 - The mean clock arrival written beside the timing models, the reference
-  of the hand-off SDC's port delays, is 343.3 ps at SS for ``core_clk``,
-  28 ps below sign-off's 371.3 ps (Clocks). The cause was not traced.
+  of the hand-off SDC's port delays, is 357.0 ps at SS for ``core_clk``,
+  28.3 ps below sign-off's 385.3 ps (Clocks). The cause was not traced.
   Chip timing with the timing models does not depend on it; flat timing
   with the netlist and the hand-off SDC does.
+- The netlist holds 2,939 hold buffers (release 1.1: 12,790).
 
 Hand-off views
 --------------
@@ -336,7 +343,7 @@ The timing models hold the function mode only (``scan_en`` and
 ``test_mode`` at 0), so they have no scan arcs. Shift timing at the chip
 level uses the netlist with its SPEF and ``turmeric_shift.sdc``. The models
 list VDD and VSS as input pins without capacitance, which the chip level
-must tie to its supplies or ignore. Their cell area (22,046.9 um2 in the
+must tie to its supplies or ignore. Their cell area (21,372.9 um2 in the
 release layout) is the sum of the cell areas, while the outline in the
 abstract is 39,726 um2.
 

@@ -12,96 +12,86 @@ flat block, `turmeric`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 ![routed turmeric](doc/images/final.png)
 
-The picture is the routed layout of run 24 (runs/, eco_routed), `make
-signoff` from a clean clone; run 25, the release run of release 1.1,
-rebuilt the same layout byte for byte (runs/, release_1_1). The M8 and M9
-straps are left out: macros in light green with their names, signal wiring
-on M2 to M7, the transmit bus as the column east of the middle, pins at the
-edges.
+The picture is release 1.2's routed layout (run 37; runs/, release_1_2),
+drawn by `make final-images` (its `final_signals.png`, reduced to 800
+pixels wide with ImageMagick). The M8 and M9 straps are left out: macros
+with their names, signal wiring on M2 to M7, the transmit
+bus as the column east of the middle, pins at the edges.
 
-The design is **signed off** by `signoff`, and every project check passes
-on the signed-off layout; its timing, power and IR figures rest on the
-abstract SRAM views and are estimates. That layout is **release 1.1**
-(below): run 25 was `make signoff` at eight threads in a clean clone of
-commit b7006da beside the locked limits (the base flow, the routed repair,
-the hand-off views, `signoff run`, the own checks, the scan shift and the
-four-state reset check, 303 minutes, exit status 0). It ends **SIGNOFF PASS**
-with 29 checks passed (frozen, antenna, rebuilt, levels and faults not
-applicable), and `signoff run --release` on the same layout also ends
-SIGNOFF PASS. Port skew is 28.8 ps against the specification's 30 ps. The
-RTL changed once after its freeze at 4786bff, for half-load power (runs/,
-power_half_rtl). DRC is read on sampled windows: each `signoff` draw runs
-the kit's deck on 84 of the die's 420 windows (see Release 1.1).
+The design is **signed off** by `signoff` when `signoff run --release` on
+the release layout ends SIGNOFF PASS, and every project check passes on
+that layout; its timing, power and IR figures rest on the abstract SRAM
+views and are estimates. The current layout is **release 1.2** (below):
+run 37 was `make signoff` at eight threads in a clean clone of commit
+cfed24b beside the locked limits (the base flow, the routed repair, the
+hand-off views, `signoff run`, the own checks, the clock-tree targets, the
+scan shift and the four-state reset check). Its sign-off run passes every
+check but the record, which compares with release 1.1's record: the cell
+area fell by 4.4%, past the record's 2%, as the area target asks.
+`signoff run --record` on the same layout then wrote the new record
+(SIGNOFF PASS, 28 checks), against which `signoff run --release` is
+judged. The RTL changed once after its freeze
+at 4786bff, for half-load power (runs/, power_half_rtl). DRC is read on
+sampled windows: each `signoff` draw runs the kit's deck on 84 of the
+die's 420 windows.
 
-The flow on `main` has changed since release 1.1 and has not been signed
-off. The scan chains are now stitched again after the clock tree, in the
-tree's own order, and leaves of port registers move within their own
-gate's tree (runs/, cts_scan_order). Run 30, the release run of release 1.2
-(`make signoff` in a clean clone of commit dea557b beside the locked
-limits), met three of the four clock-tree targets: 2,944 hold buffers in
-the final netlist (release 1.1: 12,790), 14,637 um2 of standard cells
-(15,314) and 68.30 mW of standard cells at full load (69.32). It missed
-the port-register target (26.0 ps at SS, with four registers moved by the
-routed repair), and it ends **SIGNOFF FAIL**: the scan order left
-`scan_out[15]` without a buffer of its own, which sign-off's electrical
-check and the hand-off check reject (runs/, release_1_2_candidate). It is
-not released, and release 1.1 stays commit b7006da, whose files are
-unchanged.
-
-After run 30 the flow on `main` gives every `scan_out` port a buffer of
-its own, and makes a third attempt at the port registers (runs 31 to 36,
-runs/, cts_scan_order, "Port registers, attempt 3"). Sign-off counts each
-chain's first and last flip-flop as port registers, which the flow's steps
-did not, and the flow's M5 clock-wire estimate placed the port registers
-up to 31 ps from where sign-off's extraction has them. The port steps now
-judge them with a clock wire fitted to sign-off on one routed layout and
-checked on two others, the chain ends are taken within 3 ps of the mean, and a port
-step may not take a leaf more than 8 ps ahead of the mean. At the clock
-tree of release 1.1's placement every port register then lies within -6.5
-to +13.0 ps of the mean at SS with the fitted wire, and global route has
-no overflow and 9.98 ps of setup (run 35). None of this was routed:
-release 1.2 is still to be cut from a `make signoff` of this flow.
+Release 1.2 changes only the clock-tree stage against release 1.1: the scan
+chains are stitched again after the clock tree, in the tree's own order;
+leaves of port registers move within their own gate's tree; the port steps
+judge port registers with a clock wire fitted to sign-off's extraction
+(M5's resistance and 0.115 fF/um, fitted on one routed layout and checked
+on two others); each chain's first and last flip-flop, which sign-off
+counts as port registers, is taken within 3 ps of the mean; and each
+`scan_out` port has a buffer of its own (runs/, cts_scan_order). On the
+release layout every clock-tree target is met: 2,939 hold buffers (release
+1.1: 12,790), port registers within 16.6 ps of the mean at SS, 13.9 at TT
+and 12.9 at FF with no register moved by the routed repair (28.8 ps at SS
+with one moved), 14,634 um2 of standard cells (15,314) and 68.23 mW of
+standard cells at full load (69.32). Setup margin at SS fell from 15.1 ps
+to 4.1 ps. Release 1.1 (b7006da) still rebuilds byte for byte from
+synthesis to global route (run 38).
 
 ## Targets and results
 
-Figures come from run 25, the release run of release 1.1 (`make
-signoff` in a clean clone of commit b7006da at eight threads; runs/,
-release_1_1). Timing, power and IR drop
+Figures come from run 37, the release run of release 1.2 (`make
+signoff` in a clean clone of commit cfed24b at eight threads; runs/,
+release_1_2). Timing, power and IR drop
 rest on the abstract SRAM views (typical timing only, derated by 10%; power
 as the specification states it), so those figures are estimates. The rows
-of the clock-tree targets also give run 30's figures, a layout that failed
-sign-off and is not released (runs/, release_1_2_candidate).
+of the clock-tree targets give release 1.1's figures (run 25) before
+release 1.2's.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 14 decisions a cycle, 0.875 per sub-decoder | 14.000 (16 sub-decoders) | `signoff` bench, goals |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass | `signoff` |
 | equivalence, gate-level bench | final netlist equals synthesis and RTL | pass | `signoff` equiv, rtl, gatesim |
-| outline | 2:1, long edges north and south, 54% at start, die at most 39,726 um2 | die 279.72 x 142.02 um (39,726 um2); 54.74% at floorplan, 59% in the flow's final report | `make check-utilization`, `signoff` goals |
-| setup at SS, 1.0 GHz | 0 ps | 15.1 ps; `tx_out` budgets met | `signoff` slack |
-| hold at FF, and shift hold | 0 ps | 4.9 ps at FF in both modes; SS and TT met | `signoff` slack |
-| port register skew | 30 ps of the mean | 28.8 ps at SS, the worst corner | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
-| clock slew at TT | 60 ps | 44.1 ps | `signoff` clocks |
-| pin slew | Liberty's 320 ps | 287 ps at SS | `signoff` electrical |
-| static IR drop | 3% per rail | 1.38% (VSS), 1.03% (VDD) | `signoff` ir |
+| outline | 2:1, long edges north and south, 54% at start, die at most 39,726 um2 | die 279.72 x 142.02 um (39,726 um2); 54.74% at floorplan, 57% in the flow's final report | `make check-utilization`, `signoff` goals |
+| setup at SS, 1.0 GHz | 0 ps | 4.1 ps; `tx_out` budgets met | `signoff` slack |
+| hold at FF, and shift hold | 0 ps | 8.8 ps at FF in both modes; SS and TT met | `signoff` slack |
+| port register skew | 30 ps of the mean | 16.6 ps at SS, the worst corner | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
+| clock slew at TT | 60 ps | 48.1 ps | `signoff` clocks |
+| pin slew | Liberty's 320 ps | 286 ps at SS | `signoff` electrical |
+| static IR drop | 3% per rail | 1.30% (VSS), 1.04% (VDD) | `signoff` ir |
 | DRC, LVS | kit deck, no class beyond a stock block's; LVS clean | clean; LVS pass | `signoff` drc, lvs |
-| SLVT share | at most 25% of cells | 16.85% of logic cells | `make check-slvt` |
+| SLVT share | at most 25% of cells | 18.23% of logic cells | `make check-slvt` |
 | flops behind clock gates | at least 92% outside the pass-through | 99.91% | `make check-gating` |
-| idle power | at most 16% of full load | 8.00% | `make check-power` |
-| half-load power | at most 65% of full load | 62.13% | `make check-power` |
-| scan | 16 chains within 10%, shifted in simulation | 16 chains of 825 or 826 (1.001); all 16 shift in the routed netlist | `make check-chains`, `make scan-shift` |
+| idle power | at most 16% of full load | 7.67% | `make check-power` |
+| half-load power | at most 65% of full load | 62.01% | `make check-power` |
+| scan | 16 chains within 10%, shifted in simulation | 16 chains of 819 to 828 (1.011); all 16 shift in the routed netlist | `make check-chains`, `make scan-shift` |
 | four-state reset | no unknown control output after reset | pass | `make reset-x` |
 | hand-off views | every view read back | pass | `make handoff` |
-| hold buffers (clock-tree target) | at most 4,000 in the final netlist | 12,790 (missed); run 30, not released: 2,944 | `make tree-targets` |
-| port registers (clock-tree target) | 20 ps of the mean at SS, TT and FF, none moved by the routed repair | 28.8 ps, one register moved (missed); run 30: 26.0 ps, four moved (missed) | `make tree-targets` |
-| standard-cell area (clock-tree target) | below release 1.1's 15,314.4 um2 | 15,314.4 um2 (release 1.1 itself); run 30: 14,637.4 um2 | `make tree-targets` |
-| full-load power (clock-tree target) | standard cells below release 1.1's 69.32 mW | 69.32 mW (release 1.1 itself); run 30: 68.30 mW | `make tree-targets` |
+| hold buffers (clock-tree target) | at most 4,000 in the final netlist | release 1.1: 12,790 (missed); release 1.2: 2,939 | `make tree-targets` |
+| port registers (clock-tree target) | 20 ps of the mean at SS, TT and FF, none moved by the routed repair | release 1.1: 28.8 ps, one register moved (missed); release 1.2: 16.6 / 13.9 / 12.9 ps at SS / TT / FF, none moved | `make tree-targets` |
+| standard-cell area (clock-tree target) | below release 1.1's 15,314.4 um2 | release 1.2: 14,634.4 um2 (-4.4%) | `make tree-targets` |
+| full-load power (clock-tree target) | standard cells below release 1.1's 69.32 mW | release 1.2: 68.23 mW (-1.6%) | `make tree-targets` |
 
-Power on the sustained window was 116.5 mW, of which 47.2 mW are the
-memories' stated estimates; half load drew 90.2 mW and idle 52.5 mW
-(runs/, power_reports, with the tables by unit and by memory of the
-release layout). The final netlist holds 12,790 hold buffers, and
-sign-off's clock skew is 98.7 ps.
+Power on the sustained window was 115.4 mW, of which 47.2 mW are the
+memories' stated estimates; idle drew 52.2 mW (runs/, release_1_2). The
+final netlist holds 2,939 hold buffers, and sign-off's clock skew is 95.9
+ps. Against release 1.1 the idle ratio moved from 8.00% to 7.67% and the
+half-load ratio from 62.13% to 62.01%, the gating share stayed at 99.91%
+and the SLVT share rose from 16.85% to 18.23% (cause not traced).
 
 ## Release 1.0
 
@@ -152,6 +142,37 @@ It rebuilt run 24's layout byte for byte: `base/5_2_route.odb` has MD5
   +46.9 ps of the mean; the hand-off files' mean clock arrival, 28 ps below
   sign-off's at SS; 12,790 hold
   buffers, most on scan inputs; clock skew of 98.7 ps.
+
+## Release 1.2
+
+Release 1.2 is the layout of run 37, `make signoff` at eight threads in a
+clean clone of commit cfed24b (runs/, release_1_2). Against release 1.1
+its flow inputs change only the clock-tree stage and the project's checks.
+Its placement equals release 1.1's byte for byte, and its clock tree equals
+that of run 36, the last trial of the third attempt at the port registers.
+`base/5_2_route.odb` has MD5 097d4bb022e97743dddb9fd2f4ddc479 and
+`eco/6_final.odb` e4f8c3401764b0128017ec75a6a30f62.
+
+- `make signoff`: every sign-off check passes but the record, which
+  compares with release 1.1's record (cell area 14,634 against 15,314 um2,
+  beyond 2%; 251 excepted endpoints against 271), so its sign-off run ends
+  SIGNOFF FAIL. Every own check, every clock-tree target, the hand-off
+  check, the scan shift and the four-state reset check pass.
+- `signoff run --record` on the same layout wrote `runs/signoff.csv`
+  (SIGNOFF PASS, 28 checks passed, record not compared), which replaces
+  release 1.1's record.
+- DRC is read on sampled windows: 84 of the die's 420 windows in the
+  default draw.
+- Hand-off views, built by `make handoff` in the release run and read back
+  by its check (pass), as for release 1.1 (Integration notes, Hand-off
+  views). The memories' GDS cells are empty, and the chip level supplies
+  their layout.
+- Known weaknesses, stated in the integration notes (Known weaknesses of
+  release 1.2): setup margin of 4.1 ps at SS; the `backend.subdecoder[11]`
+  gate's subtree, one buffer level deeper than the others, with branch
+  nets of 9 to 17 leaf buffers and up to 91 ps of slew at SS; the hand-off
+  files' mean clock arrival, 28 ps below sign-off's at SS; clock skew of
+  95.9 ps.
 
 ## Tools
 
