@@ -168,9 +168,10 @@ check or run that covers it.
        gated branches late and the ungated tree early against sign-off.
        The chain ends are now taken within 3 ps of the mean, and the port
        registers are judged with a clock wire fitted to sign-off; at the
-       clock tree (run 35) they lie within -6.5 to +13.0 ps at SS, not yet
-       routed. The routed move stays as a last resort, and a move fails
-       the target.
+       clock tree (run 35) they lie within -6.5 to +13.0 ps at SS. In
+       release 1.2 (run 37) sign-off puts them within 16.6 ps at SS, 13.9
+       ps at TT and 12.9 ps at FF, and the routed repair moved none. The
+       routed move stays as a last resort, and a move fails the target.
      - ``make tree-targets`` (sign-off's worst corner, moves read from the
        repair's log)
    * - C2
@@ -188,7 +189,9 @@ check or run that covers it.
      - moderate
      - Open. The port step is judged at SS; the port-leaf step and the
        choice of chain ends at SS and FF. TT is read only by sign-off,
-       whose worst corner the target check takes.
+       whose worst corner the target check takes. Release 1.2 meets the
+       target at every corner (13.9 ps at TT), which does not remove the
+       gap.
      - ``make tree-targets`` (worst of SS, TT and FF)
    * - C4
      - The port step runs after the memories are clocked, and removing a

@@ -1,34 +1,39 @@
-Power reports of release 1.1
+Power reports of release 1.2
 ============================
 
-The three power runs of release 1.1's layout (run 25, ``make signoff`` of a
-clean clone of commit b7006da, eco variant) were made by sign-off's power
+The three power runs of release 1.2's layout (run 37, ``make signoff`` of a
+clean clone of commit cfed24b, eco variant) were made by sign-off's power
 check at TT in the function mode, inside that run's ``make check-power``,
 with the activity of a zero-delay gate-level run of the bench: the
 sustained workload (full load), ``in_valid`` on half the cycles (half load)
 and ``in_valid`` low with the transmit bus at full activity (idle). Power
 is averaged over the steady window that each bench run prints
 (``steady_start_ns`` to ``steady_end_ns``), not over the whole run. The
-tables below are the output of ``make power-report`` on those three runs.
-The first routed layout's tables (commit 57ce53f), which these replace,
-had half load at 72.79% and the macros at 10.8 and 8.5 mW, because the
-macro views then still carried their Liberty power groups.
+tables below are the output of ``make power-report`` on those three runs,
+and replace release 1.1's (run 25), whose totals are given for comparison.
+The first routed layout's tables (commit 57ce53f) had half load at 72.79%
+and the macros at 10.8 and 8.5 mW, because the macro views then still
+carried their Liberty power groups.
 
 Totals
 ------
 
-========= ================== ========= ============ ================ ========
-load      window (ns)        total mW  macros mW    standard cells   share
-                                       (estimate)   mW
-========= ================== ========= ============ ================ ========
-full      1,393 to 3,637     116.48    47.15        69.32            100%
-half      1,981 to 6,355     90.16     47.09        43.07            62.13%
-idle      43 to 3,043        52.54     47.00        5.54             8.00%
-========= ================== ========= ============ ================ ========
+========= ================== ========= ============ ================ ======== ================
+load      window (ns)        total mW  macros mW    standard cells   share    release 1.1:
+                                       (estimate)   mW                        cells, share
+========= ================== ========= ============ ================ ======== ================
+full      1,393 to 3,637     115.38    47.15        68.23            100%     69.32, 100%
+half      1,981 to 6,355     89.39     47.08        42.30            62.01%   43.07, 62.13%
+idle      43 to 3,043        52.24     47.00        5.24             7.67%    5.54, 8.00%
+========= ================== ========= ============ ================ ======== ================
 
 The share is standard-cell power against full load, the figure that the
 specification limits to 65% at half load and 16% at idle; both are met
-(``make check-power``: idle 8.00%, half 62.13%, PASS).
+(``make check-power``: idle 7.67%, half 62.01%, PASS). Against release 1.1
+the standard cells draw 1.09 mW less at full load; the largest changes by
+unit are the sub-decoders' logic (-0.37 mW), the pass-through (-0.28 mW)
+and the canceller (-0.21 mW), while the clock tree is within 0.04 mW of
+release 1.1's in every unit.
 
 Standard cells by unit
 ----------------------
@@ -45,38 +50,38 @@ idle columns give each unit's power as a share of its own full-load power.
    =================================== ======== ======== ======== ======== ========
    unit                                 full mW  half mW  idle mW     half     idle
    =================================== ======== ======== ======== ======== ========
-   backend.subdecoder                     36.86    21.31     0.37      58%       1%
-   clock tree, backend.subdecoder         10.05     5.83     0.01      58%       0%
-   frontend.canceller                      6.85     4.12     0.03      60%       0%
-   passthrough                             3.80     3.80     3.80     100%     100%
-   frontend.adaptation                     1.78     1.13     0.01      64%       1%
-   backend.transpose                       1.77     1.01     0.01      57%       1%
+   backend.subdecoder                     36.49    21.09     0.33      58%       1%
+   clock tree, backend.subdecoder         10.09     5.85     0.01      58%       0%
+   frontend.canceller                      6.64     4.00     0.03      60%       0%
+   passthrough                             3.52     3.53     3.53     100%     100%
    clock tree, frontend.canceller          1.75     1.06     0.00      61%       0%
-   clock tree, trunk                       1.38     1.39     1.29     100%      94%
-   backend.history                         1.01     0.62     0.00      61%       0%
+   frontend.adaptation                     1.74     1.11     0.01      64%       1%
+   backend.transpose                       1.61     0.91     0.00      57%       0%
+   clock tree, trunk                       1.38     1.38     1.29     100%      94%
+   backend.history                         1.02     0.62     0.00      61%       0%
    clock tree, frontend.adaptation         0.90     0.54     0.00      60%       0%
-   clock tree, backend.transpose           0.61     0.34     0.00      56%       0%
-   frontend.framing                        0.58     0.37     0.00      63%       0%
-   frontend.block_buffer                   0.51     0.57     0.00     111%       1%
+   clock tree, backend.transpose           0.60     0.34     0.00      56%       0%
+   frontend.framing                        0.54     0.35     0.00      64%       0%
+   frontend.block_buffer                   0.49     0.56     0.00     114%       1%
    clock tree, backend.history             0.37     0.28     0.00      76%       0%
    backend.output_port                     0.26     0.15     0.00      58%       0%
-   clock tree, frontend.framing            0.21     0.14     0.00      65%       0%
+   clock tree, frontend.framing            0.22     0.14     0.00      65%       0%
    backend.reorder                         0.20     0.12     0.00      62%       0%
    backend.control                         0.18     0.11     0.00      59%       1%
    clock tree, backend.output_port         0.08     0.05     0.00      58%       0%
    clock tree, backend.control             0.05     0.03     0.00      61%       0%
    clock tree, backend.reorder             0.04     0.04     0.00     100%       0%
    clock tree, frontend.block_buffer       0.02     0.02     0.00      75%       2%
-   registers                               0.02     0.02     0.01      94%      39%
    bus_bridge                              0.01     0.01     0.00      73%      38%
-   reset synchronizers                     0.01     0.01     0.01     100%      99%
-   standard cells                         69.32    43.07     5.54      62%       8%
+   registers                               0.01     0.01     0.01      97%      93%
+   reset synchronizers                     0.01     0.01     0.01     100%     100%
+   standard cells                         68.23    42.30     5.24      62%       8%
    =================================== ======== ======== ======== ======== ========
 
-Half load delivers 57% of the full-load frames, and most units now follow
-the frames (56% to 65%); the block buffer (111%) and the pass-through and
-trunk (100%) do not. At idle only the pass-through (3.80 mW) and the clock
-trunk (1.29 mW) remain, which is the fixed share of both ratios.
+Half load delivers 57% of the full-load frames, and most units follow the
+frames (56% to 65%); the block buffer (114%) and the pass-through and trunk
+(100%) do not. At idle only the pass-through (3.53 mW) and the clock trunk
+(1.29 mW) remain, which is the fixed share of both ratios.
 
 Macros
 ------
