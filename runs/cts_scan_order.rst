@@ -572,7 +572,13 @@ Run 26 was stopped in detailed routing, so its routed figures are unknown.
 Run 28 was not taken through the routed repair, and run 29 (the
 port-leaf step) was routed only as run 30 (release_1_2_candidate).
 Runs 31 to 35 (attempt 3) went to the clock tree, and run 35 to global
-route; none was routed, so attempt 3 has no sign-off figure.
+route; none was routed. Attempt 3 was routed and signed off as release
+1.2 (run 37, release_1_2): port registers within 16.6 ps at SS, 13.9 ps
+at TT and 12.9 ps at FF, with no register moved by the routed repair.
+The worst is early, ``backend.output_port.out_data[21]`` at -16.5 ps of
+the mean at SS, beyond the forecast's early side of about -11 ps; how far
+the late side reached was not read out, since the check reports the worst
+register only.
 Full-load power was not estimated for runs 26 and 27, because their
 gate-level runs failed on the broken net. TT arrivals are not read at the clock tree, since the flow loads only
 the slow and fast corners.

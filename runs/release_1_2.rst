@@ -104,6 +104,90 @@ bars are then run against it:
   figures changed (cell area, excepted endpoints, hold, power, setup,
   timed endpoints, wire length).
 
+Project checks and clock-tree targets
+-------------------------------------
+
+The own checks and the clock-tree targets of ``make signoff``
+(``build/logs``):
+
+.. code-block:: text
+
+   gating share: 99.91% of 12675 flip-flops outside the pass-through, limit at least 92.0% PASS
+   slvt share: 19414 of 106480 logic cells, 18.23%, limit at most 25.0% PASS
+   utilization at floorplan: 54.74%, limit 54.0% within 1.0 points PASS
+   chain balance: 16 chains of 819 to 828 flops, max/min 1.011, limit at most 1.10 PASS
+   power ratios: idle 7.67% (limit at most 16%), half 62.01% (limit at most 65%) of full load PASS
+   port skew: 16.6 ps from the mean arrival, limit at most 30 ps PASS
+   own checks: pass
+   hold buffers: 2939 in the final netlist, at most 4000 PASS
+   port registers: 16.6 ps from the mean at the worst corner, at most 20 PASS
+   standard-cell area: 14634.43 um2, below 15314.36 PASS
+   registers moved by the routed repair: 0, none allowed PASS
+   full-load standard-cell power: 68.23 mW, below 69.32 PASS
+   tree targets: PASS
+
+Every clock-tree target is met on the release layout. ``make check-chains``
+(inside the own checks) reads one lockup latch, in chain 3, and no chain
+fault. The hand-off check passed; its tightest arcs are in the integration
+notes (Clocks).
+
+The scan shift (all 16 chains through the routed netlist) and the
+four-state reset check pass, and ``make signoff`` ended at 21:41:
+
+.. code-block:: text
+
+   chain  3:  824 flops, 1 lockup latches,     true, 1720 bits, pass
+   chain  9:  819 flops, 0 lockup latches, inverted, 1720 bits, pass
+   SCAN_SHIFT PASS
+   RESET_X PASS
+   make signoff took 347 minutes
+   make: *** [Makefile:74: signoff] Error 1
+
+``make signoff`` exits non-zero because its sign-off run fails the record
+check, and for no other reason. It took 347 minutes against run 30's 321,
+with the record run, run 38 and the probes of run 39 sharing the machine.
+
+Comparison with release 1.1
+---------------------------
+
+=================================== ================ ================
+figure                              release 1.1      release 1.2
+                                    (run 25)         (run 37)
+=================================== ================ ================
+setup at SS                         15.1 ps          4.1 ps
+hold at FF, both modes              4.9 ps           8.8 ps
+clock slew at TT                    44.1 ps          48.1 ps
+pin slew at SS                      287 ps           286 ps
+port skew, SS / TT / FF (core_clk)  28.8 ps at SS    16.6 / 13.9 /
+                                                     12.9 ps
+registers moved by the routed       1                0
+repair
+clock skew                          98.7 ps          95.9 ps
+IR drop VSS / VDD                   1.38% / 1.03%    1.30% / 1.04%
+power, full load                    116.48 mW        115.38 mW
+standard cells, full / half / idle  69.32 / 43.07 /  68.23 / 42.30 /
+                                    5.54 mW          5.24 mW
+idle / half load ratio              8.00% / 62.13%   7.67% / 62.01%
+cell area                           15,314 um2       14,634 um2
+logic cells (SLVT share)            115,805          106,480
+                                    (16.85%)         (18.23%)
+hold buffers in the final netlist   12,790           2,939
+wire length                         747,109 um       741,463 um
+chains                              825 to 826, six  819 to 828, one
+                                    lockup latches   lockup latch
+gating share                        99.91%           99.91%
+=================================== ================ ================
+
+The setup margin at SS fell from 15.1 ps to 4.1 ps. The worst path runs
+from ``backend.control.step_count[0]`` to
+``backend.subdecoder[14].unit.code_back1[0]``; in run 30 (release 1.2's
+candidate) the margin was 9.9 ps and at this run's global route 10.4 ps.
+The routed repair found that one endpoint within its 5 ps margin and
+resized one cell. Why the path lost 6 ps from global route to sign-off
+was not traced. The SLVT share rose although the number of SLVT cells
+fell slightly (19,513 to 19,414), because about 9,300 fewer logic cells,
+mostly hold buffers, are counted.
+
 Release 1.1's commit rebuilt
 ----------------------------
 
@@ -128,8 +212,27 @@ clones of b7006da, at eight threads and at a lower priority beside run 37:
 
 Detailed routing, the routed repair and sign-off of b7006da were not run
 again: the machine holds one detailed route at a time, and run 37 needed
-it. Release 1.1's routed and final databases were rebuilt byte for byte
-once before, by run 25 from run 24's commit's flow inputs (release_1_1).
+it. Run 25, the release run of b7006da itself, rebuilt run 24's routed
+and final databases byte for byte (release_1_1).
 Run 37's placement is the same database (``3_5_place_dp.odb`` MD5
 db022659ea366274e2505665db6d8a72), since the flow before the clock tree
 did not change.
+
+Not checked
+-----------
+
+- Detailed routing, the routed repair and sign-off of release 1.1's
+  commit were not run again (run 38 stops at global route).
+- Sign-off reports the farthest port register only, here an early one
+  (``backend.output_port.out_data[21]``, -16.5 ps at SS); how late the
+  latest port register lies was not read out.
+- Why setup at SS lost 6 ps between global route (10.4 ps) and sign-off
+  (4.1 ps) was not traced.
+- Three mean clock arrivals of ``core_clk`` at SS disagree: sign-off reads
+  385.3 ps, the hand-off session 357.0 ps, and the routed repair's session
+  and the subtree probe, with sign-off's parasitics, 411.7 and 411.8 ps.
+  Each of them takes offsets from its own mean; the causes of the
+  differences were not traced.
+- The drop of the excepted endpoints from 271 to 251 was not traced
+  endpoint by endpoint.
+- DRC is read on sampled windows; no run read all 420 windows.

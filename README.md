@@ -91,7 +91,9 @@ memories' stated estimates; idle drew 52.2 mW (runs/, release_1_2). The
 final netlist holds 2,939 hold buffers, and sign-off's clock skew is 95.9
 ps. Against release 1.1 the idle ratio moved from 8.00% to 7.67% and the
 half-load ratio from 62.13% to 62.01%, the gating share stayed at 99.91%
-and the SLVT share rose from 16.85% to 18.23% (cause not traced).
+and the SLVT share rose from 16.85% to 18.23%: the SLVT cells stayed
+at about 19,400 (19,414 against 19,513) while the logic cells fell by
+9,325, mostly hold buffers.
 
 ## Release 1.0
 
