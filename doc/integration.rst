@@ -8,7 +8,8 @@ in the interface description (Turmeric-MLSE interface, all sections).
 The figures come from release 1.2: run 37 of the run records, ``make
 signoff`` at eight threads in a clean clone of commit cfed24b, and the
 hand-off, sign-off and power runs on its layout (run records, Release 1.2).
-That layout is signed off (SIGNOFF PASS). Every figure that rests on the
+That layout is signed off: ``signoff run --release`` on it ends SIGNOFF
+PASS. Every figure that rests on the
 memories' abstract views (timing, memory power, IR drop) is an estimate.
 
 Outline and placement

@@ -121,7 +121,8 @@ locked limits; its clock tree equals run 36's byte for byte, its global
 route has no overflow, 10.4 ps of setup and 118 hold buffers, and the
 routed repair moved no register. Its sign-off fails only the record check
 against release 1.1's record (area 4.4% lower); ``--record`` then wrote
-the new record and passed (release_1_2). Port registers lie within
+the new record and passed, and ``--release`` on the same layout ends
+SIGNOFF PASS with 29 checks: release 1.2 is signed off (release_1_2). Port registers lie within
 16.6 ps of the mean at SS, 13.9 ps at TT and 12.9 ps at FF.
 Run 38 rebuilt release 1.1's commit: from a clean clone, its synthesis,
 floorplan and placement databases equal release 1.1's byte for byte, and

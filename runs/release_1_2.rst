@@ -103,6 +103,34 @@ bars are then run against it:
   runs/signoff.csv is committed and replaces release 1.1's record; seven
   figures changed (cell area, excepted endpoints, hold, power, setup,
   timed endpoints, wire length).
+- ``signoff run --release`` (six threads, from 21:23 to 21:58, against
+  the new record, beside the end of ``make signoff`` and two DRC draws):
+  **SIGNOFF PASS**, 29 checks passed, ``"release": true`` in the report,
+  nothing open. The record check passes 21 of 21 items. Release 1.2 is
+  signed off.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS turmeric: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each sign-off draw runs the kit's deck on 84 of the die's 420 windows, so
+DRC was read on sampled windows. Besides the default draw of ``make
+signoff``'s run and the release run (the same windows), more draws ran on
+the release layout, each with ``signoff run signoff/turmeric.toml --only
+drc --seed N -j 3`` and its own ``--out build/signoff/drc_seedN``:
+
+========= ======= ====================================
+seed      verdict markers in the rules that stock
+                  blocks break too (not judged)
+========= ======= ====================================
+default   pass    41,352 in 18 rules
+31        pass    40,569 in 18 rules
+47        pass    41,157 in 17 rules
+========= ======= ====================================
+
+Each draw also passed its two GDS comparisons (wires and cells against the
+database). The draws may share windows, and no run read all of them.
 
 Project checks and clock-tree targets
 -------------------------------------

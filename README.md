@@ -18,10 +18,10 @@ pixels wide with ImageMagick). The M8 and M9 straps are left out: macros
 with their names, signal wiring on M2 to M7, the transmit
 bus as the column east of the middle, pins at the edges.
 
-The design is **signed off** by `signoff` when `signoff run --release` on
-the release layout ends SIGNOFF PASS, and every project check passes on
-that layout; its timing, power and IR figures rest on the abstract SRAM
-views and are estimates. The current layout is **release 1.2** (below):
+The design is **signed off** by `signoff`, and every project check passes
+on the signed-off layout; its timing, power and IR figures rest on the
+abstract SRAM views and are estimates. That layout is **release 1.2**
+(below):
 run 37 was `make signoff` at eight threads in a clean clone of commit
 cfed24b beside the locked limits (the base flow, the routed repair, the
 hand-off views, `signoff run`, the own checks, the clock-tree targets, the
@@ -29,8 +29,9 @@ scan shift and the four-state reset check). Its sign-off run passes every
 check but the record, which compares with release 1.1's record: the cell
 area fell by 4.4%, past the record's 2%, as the area target asks.
 `signoff run --record` on the same layout then wrote the new record
-(SIGNOFF PASS, 28 checks), against which `signoff run --release` is
-judged. The RTL changed once after its freeze
+(SIGNOFF PASS, 28 checks), and `signoff run --release` on the same layout
+against it ends **SIGNOFF PASS** with 29 checks passed (frozen, antenna,
+rebuilt, levels and faults not applicable) and nothing open. The RTL changed once after its freeze
 at 4786bff, for half-load power (runs/, power_half_rtl). DRC is read on
 sampled windows: each `signoff` draw runs the kit's deck on 84 of the
 die's 420 windows.
@@ -153,7 +154,8 @@ its flow inputs change only the clock-tree stage and the project's checks.
 Its placement equals release 1.1's byte for byte, and its clock tree equals
 that of run 36, the last trial of the third attempt at the port registers.
 `base/5_2_route.odb` has MD5 097d4bb022e97743dddb9fd2f4ddc479 and
-`eco/6_final.odb` e4f8c3401764b0128017ec75a6a30f62.
+`eco/6_final.odb` e4f8c3401764b0128017ec75a6a30f62. It replaces release
+1.1 as the signed-off release.
 
 - `make signoff`: every sign-off check passes but the record, which
   compares with release 1.1's record (cell area 14,634 against 15,314 um2,
@@ -163,8 +165,12 @@ that of run 36, the last trial of the third attempt at the port registers.
 - `signoff run --record` on the same layout wrote `runs/signoff.csv`
   (SIGNOFF PASS, 28 checks passed, record not compared), which replaces
   release 1.1's record.
-- DRC is read on sampled windows: 84 of the die's 420 windows in the
-  default draw.
+- `signoff run --release` on the same layout, against the new record:
+  **SIGNOFF PASS**, 29 checks passed, nothing open. The release is
+  **signed off**.
+- DRC is read on sampled windows: each draw runs the kit's deck on 84 of
+  the die's 420 windows. Besides the default draw, draws with seeds 31 and
+  47 passed (runs/, release_1_2); no run read every window.
 - Hand-off views, built by `make handoff` in the release run and read back
   by its check (pass), as for release 1.1 (Integration notes, Hand-off
   views). The memories' GDS cells are empty, and the chip level supplies
