@@ -104,7 +104,8 @@ bars are then run against it:
   figures changed (cell area, excepted endpoints, hold, power, setup,
   timed endpoints, wire length).
 - ``signoff run --release`` (six threads, from 21:23 to 21:58, against
-  the new record, beside the end of ``make signoff`` and two DRC draws):
+  the new record, beside the end of ``make signoff`` and the draws of seeds
+  31 and 47):
   **SIGNOFF PASS**, 29 checks passed, ``"release": true`` in the report,
   nothing open. The record check passes 21 of 21 items. Release 1.2 is
   signed off.
@@ -127,6 +128,8 @@ seed      verdict markers in the rules that stock
 default   pass    41,352 in 18 rules
 31        pass    40,569 in 18 rules
 47        pass    41,157 in 17 rules
+59        pass    38,709 in 17 rules
+73        pass    40,227 in 18 rules
 ========= ======= ====================================
 
 Each draw also passed its two GDS comparisons (wires and cells against the

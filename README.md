@@ -169,8 +169,8 @@ that of run 36, the last trial of the third attempt at the port registers.
   **SIGNOFF PASS**, 29 checks passed, nothing open. The release is
   **signed off**.
 - DRC is read on sampled windows: each draw runs the kit's deck on 84 of
-  the die's 420 windows. Besides the default draw, draws with seeds 31 and
-  47 passed (runs/, release_1_2); no run read every window.
+  the die's 420 windows. Besides the default draw, four more draws (seeds
+  31, 47, 59 and 73) passed (runs/, release_1_2); no run read every window.
 - Hand-off views, built by `make handoff` in the release run and read back
   by its check (pass), as for release 1.1 (Integration notes, Hand-off
   views). The memories' GDS cells are empty, and the chip level supplies
