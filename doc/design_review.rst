@@ -290,3 +290,98 @@ check or run that covers it.
      - minor
      - No change. A figure names the run that made it.
      - none
+
+Clipped-sample counter
+----------------------
+
+The plan of the clipped-sample counter (the specification, Clipped-sample
+counter) was read against the requirements before the ECO was built, by a
+reader who had no part in it, working the boundary cases of the clip
+condition, the read path, resets, clocking, scan and timing through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - K1
+     - The plan changed ``ID`` bits 8 and 9 "the same way", an OR, which
+       cannot clear bit 8: ``ID`` would read 0x544D0310, version 3.
+     - serious
+     - Bit 8 is cleared and bit 9 set for address 0x000. The patch had it
+       so; the text now says it.
+     - equivalence with the patched RTL's synthesis; ``registers`` (``ID``
+       reads 0x544D0210)
+   * - K2
+     - An OR at the read-data registers' data inputs acts whenever they
+       are clocked, and a fabric reset while the captured address is 0x000
+       or 0x038 would leave them holding the ID bits or the count.
+     - serious
+     - The registers load only through their own gate, on a completed read
+       or the bridge reset, and the new terms are qualified by the bridge
+       reset (not the core reset, as the plan first said), formed again
+       from its synchronizer.
+     - equivalence; ``fabric_reset`` and ``both_resets``
+   * - K3
+     - The plan had no testbench change, so a read of 0x038 would fail the
+       frozen bench or nothing would watch the counter.
+     - serious
+     - Patches of the reference model and the testbench, applied to the
+       same copy, check the count in runs that clip and runs that don't,
+       during traffic and after a core reset, and the new ``ID``.
+     - the patched bench's runs, mutants on the patched copy
+   * - K4
+     - The new gate drove its 32 flops directly, so they were clocked a
+       leaf buffer ahead of their neighbours, and new scan steps had no
+       hold repair.
+     - serious
+     - The gate drives one leaf buffer of the same cell as the other
+       counters'. Each group gets its own scan-entry and scan-enable
+       buffers, and the new cells are repaired alone (slew, setup 5 ps,
+       hold 10 ps, in the flow's constraints, which time shift too).
+     - sign-off slack in both modes, clocks
+   * - K5
+     - "``s[11]`` clear while ``s[10:3]`` are not all set with a non-zero
+       ``s[2:0]``" can be read two ways; the second misses 256 sums, among
+       them -2,056.
+     - minor
+     - The rule is written as an expression. Both readings were checked over
+       every sum.
+     - model self-test at -2,056 and -2,055; equivalence
+   * - K6
+     - The compare width of the address is not stated; dropping upper bits
+       would OR the count into ``ACC[14]``, ``TABLE[14]`` and aliases.
+     - minor
+     - All ten bits of the word address are compared, and the text says so.
+     - equivalence; the patched ``registers`` run
+   * - K7
+     - A flush must not add, yet ``s4_clipped`` reloads on a flush.
+     - minor
+     - ``s4_valid`` marks words only and qualifies the count; stated.
+     - equivalence; the patched bench's flush cases
+   * - K8
+     - The base RTL of the patch was ambiguous (the freeze or release 1.2),
+       and no reason for the change was stated.
+     - minor
+     - The base is release 1.2's RTL, the repository's frozen RTL, and the
+       reason is stated.
+     - ``make clip-source`` applies the patches to that RTL
+   * - K9
+     - Nothing compared the result with release 1.2's database, and the ECO
+       had no targets of its own.
+     - minor
+     - The ECO's sign-off has a ``[frozen]`` table on release 1.2's final
+       database, and goals on cells added, removed, moved and resized and
+       on nets routed again; the ECO stage checks the start database's MD5
+       and stops if a start cell moved or changed size.
+     - sign-off frozen and goals
+   * - K10
+     - The nearest link could be a synchronizer's, or a chain end.
+     - minor
+     - Links next to a synchronizer stage are skipped, and new flops go in
+       ahead of an existing flop, so no chain end changes.
+     - ``make check-chains``, scan shift of all 16 chains, crossings
