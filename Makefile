@@ -16,6 +16,7 @@ include flow/Makefile.inc
 include flow/handoff.mk
 include scripts/layout_checks.mk
 include scripts/checks.mk
+include eco/clip.mk
 
 # macro Liberty views without their power groups: sign-off's power and IR
 # then count each memory at the specification's stated power alone
@@ -64,23 +65,36 @@ check-function: macro-views
 
 check-flow: place-check
 
-# the whole level from a clean checkout: layout to GDS, the routed repair,
-# hand-off views, the full sign-off run and the project's own checks; every
-# step runs even after a failure so that the run shows all misses, and the
-# time goes to the log
+# the whole level from a clean checkout: release 1.2's layout to GDS with its
+# routed repair, the clipped-sample ECO on it, hand-off views, the ECO's
+# sign-off run and the project's own checks; every step runs even after a
+# failure so that the run shows all misses, and the time goes to the log
 RELEASE_CORES ?= 8
 signoff: macro-views
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); status=0; \
+	step() { echo "$$1 ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; }; \
 	$(MAKE) --no-print-directory finish FLOW_CORES=$(RELEASE_CORES) >$(BUILD)/logs/finish.log 2>&1 || { echo "flow failed, see $(BUILD)/logs/finish.log"; status=1; }; \
+	step "release 1.2 flow"; \
 	$(MAKE) --no-print-directory eco FLOW_CORES=$(RELEASE_CORES) >$(BUILD)/logs/eco.log 2>&1 || { echo "routed repair failed, see $(BUILD)/logs/eco.log"; status=1; }; \
+	md5sum $(ECO_RESULTS)/6_final.odb || status=1; \
+	step "release 1.2 routed repair"; \
+	$(MAKE) --no-print-directory clip-source clip-synth FLOW_CORES=$(RELEASE_CORES) >$(BUILD)/logs/clip_synth.log 2>&1 || { echo "patched synthesis failed, see $(BUILD)/logs/clip_synth.log"; status=1; }; \
+	step "patched RTL and its synthesis"; \
+	$(MAKE) --no-print-directory clip-layout FLOW_CORES=$(RELEASE_CORES) >$(BUILD)/logs/clip_layout.log 2>&1 || { echo "clipped-sample ECO failed, see $(BUILD)/logs/clip_layout.log"; status=1; }; \
+	grep '^clip: ' $(BUILD)/logs/clip_layout.log; \
+	step "clipped-sample ECO"; \
 	$(MAKE) --no-print-directory handoff >$(BUILD)/logs/handoff.log 2>&1 || { echo "hand-off views failed"; status=1; }; \
-	signoff run signoff/turmeric.toml --out $(BUILD)/signoff/turmeric -j $(RELEASE_CORES) >$(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	step "hand-off views"; \
+	signoff run signoff/turmeric_clip.toml --out $(BUILD)/signoff/turmeric-clip -j $(RELEASE_CORES) >$(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/logs/signoff.log; \
-	for check in own-checks tree-targets scan-shift reset-x; do \
+	step "sign-off run"; \
+	for check in own-checks tree-targets scan-shift reset-x-netlist; do \
 	  $(MAKE) --no-print-directory $$check >$(BUILD)/logs/$$check.log 2>&1 || { echo "$$check failed"; status=1; }; \
 	  tail -1 $(BUILD)/logs/$$check.log; \
 	done; \
+	RTL_DIR=$(CLIP)/rtl bash scripts/check_reset_x.sh >$(BUILD)/logs/reset-x.log 2>&1 || { echo "reset-x on the patched RTL failed"; status=1; }; \
+	tail -1 $(BUILD)/logs/reset-x.log; \
 	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status
 
