@@ -333,7 +333,9 @@ condition, the read path, resets, clocking, scan and timing through it.
      - Patches of the reference model and the testbench, applied to the
        same copy, check the count in runs that clip and runs that don't,
        during traffic and after a core reset, and the new ``ID``.
-     - the patched bench's runs, mutants on the patched copy
+     - ``clipping`` and the counts in every other run's final registers;
+       15 hand-made mutants of the new RTL, and sign-off mutants on the
+       patched copy
    * - K4
      - The new gate drove its 32 flops directly, so they were clocked a
        leaf buffer ahead of their neighbours, and new scan steps had no
@@ -351,18 +353,21 @@ condition, the read path, resets, clocking, scan and timing through it.
      - minor
      - The rule is written as an expression. Both readings were checked over
        every sum.
-     - model self-test at -2,056 and -2,055; equivalence
+     - model self-test at -2,056 and -2,055; the ``clip_edges`` case of
+       ``clipping``; equivalence
    * - K6
      - The compare width of the address is not stated; dropping upper bits
        would OR the count into ``ACC[14]``, ``TABLE[14]`` and aliases.
      - minor
      - All ten bits of the word address are compared, and the text says so.
-     - equivalence; the patched ``registers`` run
+     - equivalence; ``clipping`` reads 0x03C, 0x078, 0x0B8, 0x438 and
+       0x838 as 0 while a count stands
    * - K7
      - A flush must not add, yet ``s4_clipped`` reloads on a flush.
      - minor
      - ``s4_valid`` marks words only and qualifies the count; stated.
-     - equivalence; the patched bench's flush cases
+     - equivalence; ``clipping``, whose flushed frames end on fully clipped
+       words
    * - K8
      - The base RTL of the patch was ambiguous (the freeze or release 1.2),
        and no reason for the change was stated.

@@ -798,6 +798,9 @@ In stage 3 of the canceller each lane's 14-bit sum ``s`` (``v(n)``, held in
 ``clip = ~s[13] & (s[12] | s[11] | &s[10:3]) | s[13] & (~s[12] | ~s[11] & ~(&s[10:3] & |s[2:0]))``
 
 The first term is ``s`` at least 2,040 and the second ``s`` at most -2,056.
+The RTL takes the same flag from the saturation test after its rounding
+adder; the two agree for every 14-bit sum, and equivalence compares them
+as functions.
 Since ``|v(n)|`` is at most 2,048 + 2 x 512 x 3 = 5,120, the sum never wraps.
 The 16 flags are added into a 5-bit count, which a new stage-4 register
 ``s4_clipped`` takes together with the other stage-4 registers, on the same

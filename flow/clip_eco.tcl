@@ -17,6 +17,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 remove_fillers
+global_route -start_incremental
 
 # start state
 set ::before [dict create]
@@ -570,6 +571,8 @@ if {[llength $changed] > 0} {
 puts "clip: $added cells added, none of the start cells moved, [dict size $::touched] nets routed again"
 
 # routing
+# the global router routes the touched nets again around the kept ones, and
+# the detailed router then routes those nets alone
 set routed {}
 dict for {name net} $::touched {
   if {[$net getWire] ne "NULL"} {
@@ -577,6 +580,7 @@ dict for {name net} $::touched {
   }
   lappend routed $net
 }
+global_route -end_incremental
 set file [open $::env(RESULTS_DIR)/clip_nets.txt w]
 foreach net $routed {
   puts $file [$net getName]
