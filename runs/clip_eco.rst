@@ -1,0 +1,121 @@
+Clipped-sample ECO
+==================
+
+Release 1.3 adds the clipped-sample counter as an ECO on release 1.2's
+final routed database (Turmeric-MLSE specification, Clipped-sample
+counter). These runs built the ECO and tried it before a release run.
+
+Patched copy
+------------
+
+``make clip-source`` copies the frozen RTL, model, bench and design
+description to ``build/clip``, applies ``eco/rtl.patch``,
+``eco/model.patch``, ``eco/cases.patch`` and ``eco/bench.patch``, runs the
+model's self-test (73 of 73 checks) and generates the cases (18 s). The
+patched bench has one run more than the frozen one (``clipping``) and
+three new cases, among them ``clip_long`` with 68,000 clipped samples, so
+that the count passes 2^16.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 19 s
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 76 s
+   PASS  mutants      2 of 2 items passed, 396 s
+
+That is ``make clip-function`` in the working copy (6.7 minutes), which CI
+now runs after the frozen design's function checks. With the patched
+model and bench on the frozen RTL, 8 of the 12 runs fail (on ``ID`` and on
+the final counts), which is the bench's check of a bad input. Fifteen
+hand-made mutants of the new RTL each failed at least one run; a 13-bit and
+a 16-bit counter survived until ``clip_long`` was added.
+
+ECO stage on run 30's layout (run 41)
+-------------------------------------
+
+Release 1.2's database was being rebuilt (run 40), so the ECO stage was
+first run on the final layout of run 30, an earlier candidate of release
+1.2 from the same flow (``eco/6_final.odb`` MD5
+c2cd95febdd0ecdf9654da1f9ea74c9a, not the release's). The stage was run
+by hand with its detailed routing left out, so that everything before
+routing could be judged; the results are therefore placed, not routed.
+
+.. code-block:: text
+
+   clip: 380 patch cells, 37 flops, one clock gate and its leaf buffer added
+   clip: 5 flops stitched in ahead of frontend.canceller.s6_valid$_SDFF_PP0_
+   clip: 32 flops stitched in ahead of registers.counter\[0\].count\[16\]$_SDFF_PP0_
+   [INFO RSZ-0038] Inserted 5 buffers in 3 nets.
+   [INFO RSZ-0040] Inserted 1 buffers.
+   [INFO RSZ-0051] Resized 17 instances: 5 up, 0 up match, 0 down, 12 VT
+   clip: 429 cells added, none of the start cells moved, 709 nets routed again
+
+Legalization moved no new cell more than 6.2 um. With placement estimates
+for the new nets, the worst new endpoint before repair was the counter's
+top bit, whose sum carries across 27 bits after a 5-bit increment that
+comes from the canceller; repair of the new cells alone (every start cell
+and start net held) took it up with threshold swaps:
+
+======================================= ============= =============
+new endpoints, placement estimates      placed        repaired
+======================================= ============= =============
+worst setup (``clipped_count[30]/D``)   -34.4 ps      met (worst new endpoint +9.2 ps at ``read_data[27]/D``)
+worst hold (``s4_clipped[4]/SI``)       +19.0 ps      +18.7 ps
+======================================= ============= =============
+
+A carry-select form of the counter's adder was tried in the patch and
+was worse (-48.6 ps before repair), so the plain adder stays. The old
+paths' figures in the same session rest on placement estimates for routed
+nets and were not judged.
+
+``signoff run signoff/turmeric_clip.toml --only equiv,frozen`` on that
+database (``-D stage=5_2_route``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  frozen       7 of 7 items passed, 222 s
+           note: clock_tree: frozen.except allows 39 changes
+
+The first try failed equivalence on the five ``s4_clipped`` registers: the
+stage took the nearest clock net among all ``s4_*`` registers, and
+``s4_valid`` and ``s4_flush`` sit on the valid chain's gate, not the data
+registers', so the enable differed. The stage now takes the leaves of the
+``s4_samples`` registers. The first try also listed the fill cells under
+``except``, and frozen failed because nothing matched: the check does not
+count fill, so the entry went.
+
+Routing the touched nets
+------------------------
+
+The detailed router cannot be held to a list of nets, and with the old
+wires kept its first pass counts about 1.6 million markers over the whole
+block (Turmeric-MLSE specification, Routed repair). The ECO therefore
+routes the touched nets in a second OpenROAD session on a cut-down copy of
+the block, in which the nets near them are special nets with exact copies
+of their wires, and reads the result back (``flow/eco_route_procs.tcl``).
+This was still being made to route clean when this record was written; see
+below.
+
+Release 1.2 rebuilt (run 40)
+----------------------------
+
+``make finish`` and ``make eco`` at eight threads in a clean clone of
+3adc77d, whose flow inputs equal release 1.2's commit cfed24b (the later
+commits add a probe script and its target, and documents). The placement,
+the clock tree and the routed base database equal release 1.2's:
+
+.. code-block:: text
+
+   097d4bb022e97743dddb9fd2f4ddc479  base/5_2_route.odb
+   db022659ea366274e2505665db6d8a72  base/3_5_place_dp.odb
+   4f5c0fde0fca2d3c067826c0be7a1758  base/4_cts.odb
+
+Not run
+-------
+
+No ECO layout has been routed, filled and streamed, so no sign-off run of
+the ECO's configuration beyond equivalence and frozen has been made, and
+none on release 1.2's own database. The release run of release 1.3, its
+hand-off views, power reports and DRC draws are still to come.

@@ -182,6 +182,30 @@ that of run 36, the last trial of the third attempt at the port registers.
   files' mean clock arrival, 28 ps below sign-off's at SS; clock skew of
   95.9 ps.
 
+## Release 1.3, in progress
+
+Release 1.3 adds the clipped-sample counter (`CLIPPED_SAMPLES` at 0x038)
+and reports version 2 in `ID` (Turmeric-MLSE interface, Registers). It is
+made as an ECO on release 1.2's final routed database, as the
+specification describes (Turmeric-MLSE specification, Clipped-sample
+counter). The frozen RTL, constraints and scripts stay as they are, so
+`make` still rebuilds release 1.2's database, and the RTL, model, case and
+bench changes are patches in `eco/` that `make clip-source` applies to a
+copy in `build/clip`. **Release 1.3 is not signed off**: its release run
+has not been made, and release 1.2 stays the signed-off release.
+
+What runs so far (runs/, clip_eco):
+
+- the patched bench on the patched RTL: every one of its 12 runs passes,
+  and `signoff run signoff/turmeric_clip.toml --only
+  lock,design,bench,coverage,mutants` passes on the patched copy (CI runs
+  it too);
+- the ECO stage (`make clip-layout`) on an earlier layout of release 1.2's
+  flow, not the released database: 429 cells added, none of the start
+  cells moved or resized, 709 nets to route again; equivalence with the
+  patched RTL's synthesis and the `[frozen]` checks pass on its result
+  before routing.
+
 ## Tools
 
 The project needs the machine's installed tools and nothing else:
@@ -212,7 +236,7 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 | `make synth`, `make floorplan`, `make place` | the flow stages, in `build/flow` |
 | `make place-check` | placed checks, floorplan and scan targets, `signoff --early` |
 | `make cts`, `make grt`, `make route`, `make finish` | the later flow stages, to GDS |
-| `make eco` | repair of the routed database before fill (far clock sinks, port registers, slew, setup and hold against extracted parasitics), only new and resized cells moved, then the block routed anew and finished as the `eco` variant, the final layout (about two hours at eight threads) |
+| `make eco` | repair of the routed database before fill (far clock sinks, port registers, slew, setup and hold against extracted parasitics), only new and resized cells moved, then the block routed anew and finished as the `eco` variant, release 1.2's final layout (about two hours at eight threads) |
 | `make power-estimate` | idle and half-load ratios on a placed or clock-tree database, before routing |
 | `make congestion-layers`, `make congestion-image` | wire demand by layer at the transmit column, and the global-route congestion picture |
 | `make handoff` | GDS, netlist, LEF, SS and FF Liberty, SPEF and SDC in `build/handoff`, with their check |
@@ -221,7 +245,11 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 | `make own-checks` | gating share, SLVT share, utilization, chain balance, idle and half-load power ratios, port skew against 30 ps |
 | `make tree-targets` | after `make own-checks`: hold buffers in the final netlist, port registers against 20 ps at every corner with none moved by the routed repair, standard-cell area and full-load power against release 1.1's |
 | `make scan-shift` | shifts a pattern through all 16 chains of the final netlist |
-| `make signoff` | the whole level from a clean checkout: flow, routed repair, hand-off views, `signoff run`, own checks, the clock-tree targets, scan shift and reset check (five to six hours with eight threads) |
+| `make clip-source`, `make clip-sim` | the release 1.3 patches applied to a copy in `build/clip`, and its bench runs |
+| `make clip-function` | `signoff` lock, design, bench, coverage and mutants on the patched copy |
+| `make clip-synth`, `make clip-layout` | the patched RTL's synthesis, and the clipped-sample ECO on release 1.2's final database (which must have release 1.2's MD5), to GDS as the `clip` variant |
+| `make reset-x-netlist` | four-state reset check in Icarus on the final netlist |
+| `make signoff` | the whole level from a clean checkout: release 1.2's flow and routed repair, the clipped-sample ECO on it, hand-off views, `signoff run` of the ECO's configuration, own checks, the clock-tree targets, scan shift and reset checks on the ECO netlist and the patched RTL |
 
 `build/` is a scratch folder and may be a link to a cache. Everything in it
 is rebuilt from the committed files.
@@ -238,6 +266,7 @@ is rebuilt from the committed files.
 | `constraints/` | the SDC of both modes |
 | `flow/` | flow settings and the floorplan, pin, macro, grid, scan and check scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | the `signoff` configuration and the locked limits; a pending list is kept there only while an item is open |
+| `eco/` | the release 1.3 patches of the RTL, model, cases and bench, the logic that the ECO adds (`clip_patch.v`) and its make rules |
+| `signoff/` | the `signoff` configurations (the block and the clipped-sample ECO) and the locked limits; a pending list is kept there only while an item is open |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the table of runs and a record of each run that decided something |
