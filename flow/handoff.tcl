@@ -66,9 +66,13 @@ if {$view eq "abstract"} {
   read_sdc $::env(SDC_FILE)
 } else {
   # the model would count the driving cell of the clock ports into every arc,
-  # so the timing views are written from the constraints without it
+  # so the timing views are written from the constraints without it; the
+  # calls are kept for the mean clock arrival below
+  set port_drivers {}
   rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {}
+  proc set_driving_cell {args} {
+    lappend ::port_drivers $args
+  }
   read_sdc $::env(SDC_FILE)
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell
@@ -79,7 +83,12 @@ if {$view ne "abstract"} {
   write_timing_model -library_name turmeric_$corner -cell_name turmeric $out/turmeric_$corner.lib
 
   # the port budgets count from the mean clock arrival at the registers, which
-  # the model does not carry, so it goes into a file of its own
+  # the model does not carry, so it goes into a file of its own. The driving
+  # cells go back on first, because sign-off reads the mean with the clock
+  # port's driver, which is 28 ps of it at SS
+  foreach arguments $port_drivers {
+    set_driving_cell {*}$arguments
+  }
   set channel [open $out/turmeric_${corner}_clocks.txt w]
   foreach clock {core_clk fabric_clk} {
     puts $channel [format "%s %.1f" $clock [mean_clock_arrival $clock]]

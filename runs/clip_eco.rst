@@ -95,22 +95,94 @@ block (Turmeric-MLSE specification, Routed repair). The ECO therefore
 routes the touched nets in a second OpenROAD session on a cut-down copy of
 the block, in which the nets near them are special nets with exact copies
 of their wires, and reads the result back (``flow/eco_route_procs.tcl``).
-This was still being made to route clean when this record was written; see
-below.
+
+This does not yet end clean. On test changes of 3 to 34 nets in run 30's
+layout, the cut-down session either crashed in the router's post
+processing (``malloc(): unsorted double linked list corrupted``), or kept 1
+to 95 violations through 60 iterations, or routed some of the held nets
+again, whose wiring must stay as it is. So ``make clip-layout`` stops at
+its routing step, and no ECO layout has been routed, filled or streamed.
+The procedures land as they stand, and the routing of the touched nets is
+the first open item of release 1.3.
 
 Release 1.2 rebuilt (run 40)
 ----------------------------
 
 ``make finish`` and ``make eco`` at eight threads in a clean clone of
 3adc77d, whose flow inputs equal release 1.2's commit cfed24b (the later
-commits add a probe script and its target, and documents). The placement,
-the clock tree and the routed base database equal release 1.2's:
+commits add a probe script and its target, and documents), beside the
+development of this session. The placement, the clock tree and the routed
+base database equal release 1.2's:
 
 .. code-block:: text
 
    097d4bb022e97743dddb9fd2f4ddc479  base/5_2_route.odb
    db022659ea366274e2505665db6d8a72  base/3_5_place_dp.odb
    4f5c0fde0fca2d3c067826c0be7a1758  base/4_cts.odb
+   e4f8c3401764b0128017ec75a6a30f62  eco/6_final.odb
+
+The final database, the ECO's start, has release 1.2's MD5, so release
+1.2 rebuilds byte for byte from the repository.
+
+The stages took (file times of the results):
+
+============================ =========== =========
+stage                        ended       minutes
+============================ =========== =========
+synthesis                    23:19       5
+floorplan and placement      about 23:35 16
+clock tree                   00:06       31
+global route                 00:21       15
+detailed route               02:15       114
+fill, final report, GDS      02:26       11
+routed repair, route, GDS    04:23       117
+============================ =========== =========
+
+Release 1.2's ``make signoff`` took 303 to 347 minutes, of which the flow
+to release 1.2's final database is about five hours here. The release run
+of release 1.3 adds the ECO, its routing, fill and GDS, the hand-off views
+and a sign-off run to that, so it will not end within six hours of a
+session unless the rebuild is shorter; each stage's minutes are printed by
+``make signoff`` so that the cause can be recorded.
+
+ECO stage on release 1.2's database (run 42)
+--------------------------------------------
+
+The same stage, routing again left out, on run 40's final database at
+eight threads took 3.6 minutes:
+
+.. code-block:: text
+
+   clip: 380 patch cells, 37 flops, one clock gate and its leaf buffer added
+   clip: 5 flops stitched in ahead of frontend.canceller.s6_valid$_SDFF_PP0_
+   clip: 32 flops stitched in ahead of registers.counter\[0\].count\[16\]$_SDFF_PP0_
+   [INFO RSZ-0051] Resized 29 instances: 5 up, 0 up match, 0 down, 24 VT
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   clip: 430 cells added, none of the start cells moved, 710 nets routed again
+
+With placement estimates for the new nets the worst new endpoint went from
+-28.9 ps (``clipped_count[30]/D``) to +9.2 ps (``read_data[27]/D``) for
+setup, and hold on the new endpoints is +18.7 ps at the least. The
+resized instances are new cells; the stage checks that no start cell
+moved or changed size.
+
+Hand-off clock reference
+------------------------
+
+Release 1.2's records give three mean arrivals of ``core_clk`` at SS:
+385.3 ps at sign-off, 357.0 ps beside the hand-off timing models, and
+411.7 ps in the routed repair's session. On run 40's databases, sessions
+of this work read 411.72 ps over 13,125 clock pins with the routed
+repair's procedure, 411.79 ps over 13,116 flops with the subtree probe's,
+and 385.32 ps with the constraints' own ``mean_clock_arrival`` when the
+constraints are read with their driving cells. The hand-off session reads
+the constraints without ``set_driving_cell`` (so that the timing models
+leave the clock port's driver out), and so its mean lacked the driver's
+delay. ``flow/handoff.tcl`` now applies the driving cells again after the
+models are written and before the mean is computed, so that the hand-off
+files' figure is sign-off's. The hand-off views have not been rebuilt
+with this change, and the cause of the routed repair's higher figure
+(26.4 ps above sign-off's) is not traced in this record.
 
 Not run
 -------

@@ -113,7 +113,7 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       final layout and run 36's
       tree, subdecoder[11] and
       subdecoder[5]
-40    3adc77d, make finish and   routed       -         -         -      -         -     -          clip_eco
+40    3adc77d, make finish and   ECO route    -         -         -      -         -     -          clip_eco
       make eco, clean clone,
       8 threads (release 1.2
       rebuilt)
@@ -121,6 +121,10 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       30's layout, routing left
       out, working copy (slack
       of the new endpoints)
+42    clipped-sample ECO on run  ECO placed   9.2       -         18.7   -         -     -          clip_eco
+      40's database (release
+      1.2), routing left out,
+      8 threads (new endpoints)
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
 Run 37 is the release run of release 1.2, ``make signoff`` from a clean

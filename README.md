@@ -204,7 +204,13 @@ What runs so far (runs/, clip_eco):
   flow, not the released database: 429 cells added, none of the start
   cells moved or resized, 709 nets to route again; equivalence with the
   patched RTL's synthesis and the `[frozen]` checks pass on its result
-  before routing.
+  before routing;
+- routing the touched nets alone, in a cut-down second session with the
+  nets around them held as fixed wiring, does not yet end clean, so
+  `make clip-layout` stops at its routing step and no ECO layout has been
+  routed or signed off;
+- release 1.2's database rebuilds: run 40's routed base database equals
+  the release's byte for byte.
 
 ## Tools
 
