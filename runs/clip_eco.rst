@@ -166,6 +166,15 @@ setup, and hold on the new endpoints is +18.7 ps at the least. The
 resized instances are new cells; the stage checks that no start cell
 moved or changed size.
 
+``signoff run signoff/turmeric_clip.toml --only equiv,frozen`` on that
+database, whose ``[frozen]`` start is run 40's ``eco/6_final.odb``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 208 s
+   PASS  frozen       7 of 7 items passed, 226 s
+           note: clock_tree: frozen.except allows 39 changes
+
 Hand-off clock reference
 ------------------------
 
