@@ -278,11 +278,15 @@ known weaknesses, with the figures of the release run:
   sign-off reads for all port registers.
 - Clock skew is 95.9 ps, a tenth of the period, because the gated branches
   arrive ahead of the ungated register leaves.
-- The mean clock arrival written beside the timing models, the reference
-  of the hand-off SDC's port delays, is 357.0 ps at SS for ``core_clk``,
-  28.3 ps below sign-off's 385.3 ps (Clocks). The cause was not traced.
-  Chip timing with the timing models does not depend on it; flat timing
-  with the netlist and the hand-off SDC does.
+- The mean clock arrival written beside release 1.2's timing models is
+  357.0 ps at SS for ``core_clk``, 28.3 ps below sign-off's 385.3 ps
+  (Clocks), because the hand-off session took it without the clock port's
+  driving cell. The hand-off SDC's reference pins are sign-off's, so it
+  is not affected. The budget reference is sign-off's 385.3 ps, counted
+  from the input of the cell that drives the clock pin; 357.0 ps is the
+  same mean from the pin with an ideal edge, as the timing models count
+  their arcs (runs, handoff_clock_reference). The hand-off flow now writes
+  sign-off's figure.
 - The netlist holds 2,939 hold buffers (release 1.1: 12,790).
 
 Hand-off views

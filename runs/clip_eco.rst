@@ -190,8 +190,9 @@ leave the clock port's driver out), and so its mean lacked the driver's
 delay. ``flow/handoff.tcl`` now applies the driving cells again after the
 models are written and before the mean is computed, so that the hand-off
 files' figure is sign-off's. The hand-off views have not been rebuilt
-with this change, and the cause of the routed repair's higher figure
-(26.4 ps above sign-off's) is not traced in this record.
+with this change in the release run; the routed repair's higher figure
+(26.4 ps above sign-off's) is the late arrival against sign-off's mid
+arrival (runs, handoff_clock_reference).
 
 Not run
 -------
