@@ -471,6 +471,8 @@ proc find_crossing_nets {block touched} {
       }
     }
   }
+  array unset ::blocked
+  array unset ::blocked_bin
   return $crossing
 }
 

@@ -96,14 +96,26 @@ routes the touched nets in a second OpenROAD session on a cut-down copy of
 the block, in which the nets near them are special nets with exact copies
 of their wires, and reads the result back (``flow/eco_route_procs.tcl``).
 
-This does not yet end clean. On test changes of 3 to 34 nets in run 30's
-layout, the cut-down session either crashed in the router's post
-processing (``malloc(): unsorted double linked list corrupted``), or kept 1
-to 95 violations through 60 iterations, or routed some of the held nets
-again, whose wiring must stay as it is. So ``make clip-layout`` stops at
-its routing step, and no ECO layout has been routed, filled or streamed.
-The procedures land as they stand, and the routing of the touched nets is
-the first open item of release 1.3.
+The procedure first adds the old nets whose wires run over a touched
+cell's pins, groups the nets west to east so that each routing session
+covers at most 60 router tiles, and in each session destroys the old access
+points, holds the nets within 3 um as special wiring, removes the rest,
+routes with four iterations and routes any nets with markers again on
+their own. Earlier forms crashed in the router's write-back (stale access
+points of removed cells) or looped on shorts with held wires over new
+flops.
+
+On a test ECO of 32 cells in run 30's layout (19 buffers splitting nets, 6
+scan flops on one clock leaf), 77 nets were routed in six sessions with 0
+violations at the end of each, in 18.6 minutes at four threads (peak 5.5 GB
+in one process). The routing of all 107,755 other nets was unchanged in the
+DEF, no touched net was open, and ``check_antennas`` and
+``check_placement`` after fill were clean. ``drt::check_drc`` showed 35
+corner-spacing markers between new and neighbouring wires (9 in the same
+areas of the original), of the kind of the deck's M2.S.6 and M3.S.6; the
+kit's deck was not run on it. The clipped-sample ECO itself (710 nets) was
+not routed: scaled from the test it would take about an hour at four
+threads, an estimate. ``make clip-layout`` has not been run to its end.
 
 Release 1.2 rebuilt (run 40)
 ----------------------------

@@ -205,10 +205,10 @@ What runs so far (runs/, clip_eco):
   cells moved or resized, 709 nets to route again; equivalence with the
   patched RTL's synthesis and the `[frozen]` checks pass on its result
   before routing;
-- routing the touched nets alone, in a cut-down second session with the
-  nets around them held as fixed wiring, does not yet end clean, so
-  `make clip-layout` stops at its routing step and no ECO layout has been
-  routed or signed off;
+- routing the touched nets alone, in cut-down sessions with the nets
+  around them held as fixed wiring, ended with 0 router violations on a
+  32-cell test ECO (runs/, clip_eco), but has not been run on the
+  clipped-sample ECO, so no ECO layout has been routed or signed off;
 - release 1.2's database rebuilds: run 40's routed base database equals
   the release's byte for byte.
 
