@@ -6,7 +6,8 @@ export TURMERIC_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 
 # synthesis
-export VERILOG_FILES ?= $(sort $(wildcard $(TURMERIC_HOME)/rtl/*.v))
+# the patched copy of the frozen RTL (make source)
+export VERILOG_FILES ?= $(sort $(wildcard $(TURMERIC_HOME)/build/source/rtl/*.v))
 export SDC_FILE = $(TURMERIC_HOME)/constraints/turmeric.sdc
 export SYNTH_HDL_FRONTEND = slang
 # the platform maps at the fast corner unless told otherwise

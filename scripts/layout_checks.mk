@@ -1,13 +1,13 @@
 PYTHON ?= python3
 BASE_RESULTS ?= build/flow/results/asap7/turmeric/base
-CHECK_RESULTS ?= build/flow/results/asap7/turmeric/clip
+CHECK_RESULTS ?= build/flow/results/asap7/turmeric/eco
 CHECK_DATABASE ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_FLOORPLAN ?= $(BASE_RESULTS)/2_1_floorplan.odb
 CHECK_OUT ?= build/checks
 CHECK_OPENROAD = CHECK_DATABASE=$(CHECK_DATABASE) openroad -no_init -no_splash -exit
 POWER_RUNS = workload idle half
-SIGNOFF_CONFIG ?= signoff/turmeric_clip.toml
-SIGNOFF_REPORT ?= build/signoff/turmeric-clip/report.json
+SIGNOFF_CONFIG ?= signoff/turmeric.toml
+SIGNOFF_REPORT ?= build/signoff/turmeric/report.json
 OWN_CHECKS = check-gating check-slvt check-utilization check-chains check-power check-port-skew
 
 .PHONY: own-checks $(OWN_CHECKS) power-report

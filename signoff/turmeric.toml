@@ -1,5 +1,5 @@
 include = "signoff/turmeric.limits.toml"
-design = "design.json"
+design = "build/source/design.json"
 patience = 4
 
 [files]
