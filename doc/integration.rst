@@ -106,13 +106,14 @@ in the function mode; the farthest port register is
 ``backend.output_port.out_data[21]`` at every corner for ``core_clk``, and
 ``ahb_slave.error_level`` for ``fabric_clk``, within the specification's
 30 ps at every corner and within the clock-tree target of 20 ps. The
-hand-off column is the mean that the hand-off sessions write beside the
-timing models (``turmeric_ss_clocks.txt``, ``turmeric_ff_clocks.txt``),
-which the hand-off SDC's port delays take as their reference. It is read
-with the flow's parasitics and lies 28.3 ps (SS) and 10.0 ps (FF) below
-sign-off's mean for ``core_clk``; the cause of that difference was not
-traced for this release. The last column holds the rising
-``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models.
+sign-off means are the reference of the port budgets. The port delays of
+the hand-off SDC refer to the clock pins of the registers nearest the
+sign-off mean at SS, and the same pins serve at FF. The hand-off column is
+the mean that release 1.2's hand-off sessions wrote beside the timing models
+(``turmeric_ss_clocks.txt``, ``turmeric_ff_clocks.txt``), which is not the
+budget reference (Known weaknesses of release 1.2). The last column holds
+the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing
+models.
 The arcs of the timing models already count from the clock pin, so chip
 timing with the models needs no latency of its own for the block.
 
@@ -220,13 +221,13 @@ memory grid                       M8 horizontal, 1.6 um wide, 3.4 um apart, 10 u
                                   memory with a 2 um halo
 ================================= ==================================================
 
-The specification allows 3% static IR drop per rail inside the block,
-measured from the M9 straps with ideal supplies. That is the block's share
-of the chip's budget, and the drop of the chip grid down to the M9 straps
-adds to it. The release run drops 1.30% (9.11 mV, VSS) and 1.04% (7.27 mV,
-VDD) at worst, with the memories at the specification's stated power, an
-estimate because it rests on those figures. The first routed layout, with
-an earlier grid, dropped 8.66%.
+The specification gives the block 2.5% (17.5 mV) of the 3% static IR drop
+limit per rail, measured from the M9 straps with ideal supplies. The drop of
+the chip grid down to the M9 straps adds to the block's and must fit in the
+remaining 0.5%. The release run drops 1.30% (9.11 mV, VSS) and 1.04%
+(7.27 mV, VDD) at worst, with the memories at the specification's stated
+power, an estimate because it rests on those figures. The first routed
+layout, with an earlier grid, dropped 8.66%.
 
 Test
 ----
@@ -285,8 +286,7 @@ known weaknesses, with the figures of the release run:
   is not affected. The budget reference is sign-off's 385.3 ps, counted
   from the input of the cell that drives the clock pin; 357.0 ps is the
   same mean from the pin with an ideal edge, as the timing models count
-  their arcs (runs, handoff_clock_reference). The hand-off flow now writes
-  sign-off's figure.
+  their arcs (run record Hand-off clock reference).
 - The netlist holds 2,939 hold buffers (release 1.1: 12,790).
 
 Hand-off views
@@ -308,7 +308,7 @@ file                        contents
 ``turmeric_ss.lib``         timing model at SS (0.63 V, 100 C)
 ``turmeric_ff.lib``         timing model at FF (0.77 V, 0 C)
 ``turmeric_ss_clocks.txt``  mean clock arrival at the registers at SS and FF,
-``turmeric_ff_clocks.txt``  in ps, the reference of the port delays
+``turmeric_ff_clocks.txt``  in ps, as sign-off reads it
 ``turmeric_ss.spef``        parasitics of the routed block, one file for each
 ``turmeric_ff.spef``        corner
 ``turmeric.sdc``            function-mode constraints as read against the built

@@ -77,16 +77,9 @@ check. In ``shift`` mode both clocks run at 10 ns and every port, the reset
 pins included, is held to 40% of the period. Minimum delays are 0. Ports
 are driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 
-In the layout of release 1.1 the mean clock arrival over all registers,
-from which the budgets count, is 371.3 ps at SS and 224.1 ps at FF for
-``core_clk``, and 147.3 ps and 85.7 ps for ``fabric_clk``. Every port
-register lies within 28.8 ps of its clock's mean at every corner, against
-the specification's 30 ps. The hand-off check found each port arc of the
-timing models within its budget, the tightest at SS being ``in_ready``
-(430.3 ps of 570 ps clock-to-output) and ``out_valid`` (420.8 ps of
-520 ps). These figures come from sign-off and the hand-off check of the
-release run and rest on the abstract memory views, so they are estimates;
-the integration notes (Integration notes, Clocks) give them per corner.
+The mean clock arrival of each clock at each corner, the offsets of the
+port registers from it and the tightest port arcs of the timing models are
+given in the integration notes (Integration notes, Clocks).
 
 Sample input
 ------------
@@ -129,13 +122,16 @@ An ERROR response is the usual two cycles: ``hresp`` high with ``hreadyout``
 low, then both high. IDLE and BUSY transfers (``htrans[1]`` low) get a
 zero-wait OKAY response and have no effect, and ``hburst``, ``hprot`` and
 ``htrans[0]`` are not used. ``hrdata`` holds the data of the last completed
-read until the next read completes.
+read until the next read completes. A fabric reset clears ``hrdata`` to 0.
 
 While the fabric reset lasts ``hreadyout`` is high, ``hresp`` is 0 and
 transfers are ignored. While the fabric sees the core domain in reset every
 transfer ends with ERROR, and a transfer waiting for the core when the fabric
 sees the core reset also ends with ERROR. A transfer whose acknowledge was
-seen first ends with OKAY and, for a read, the data that was read.
+seen first ends with OKAY and, for a read, the data that was read. A
+transfer whose address phase is sampled on the edge at which the fabric sees
+the core reset end is carried out. One sampled on the edge at which the
+fabric reset ends is ignored.
 
 Registers
 ---------
@@ -239,7 +235,9 @@ are in flight                               applied in one order through the
                                             ``Dk mod 16`` get no echo term and
                                             no LMS product from tap k.
 ``MU``, ``LEVELS``, ``CONTROL`` during      Takes effect from a free word.
-traffic
+traffic                                     Each field of ``CONTROL`` takes
+                                            effect from a free word of its
+                                            own.
 ``THRESHOLDS`` during traffic               Takes effect from a free word in
                                             the canceller and from a free
                                             cycle in the sub-decoders.
@@ -264,22 +262,31 @@ Counter read while its event occurs         Returns the count as it stood in
 with ``ADAPT_ENABLE`` set                   the access enters the update
                                             pipeline in the first cycle in
                                             which no word enters, and the
-                                            transfer waits for it. With
+                                            transfer waits for it. After 256
+                                            core cycles without such a cycle
+                                            the block holds ``in_ready`` low
+                                            for one cycle to make one, so the
+                                            data phase lasts at most 280
+                                            ``core_clk`` cycles plus 8
+                                            ``fabric_clk`` cycles. With
                                             ``ADAPT_ENABLE`` clear the access
                                             never waits for words.
 Adaptation and the frame-boundary swap      Frame ``f`` is decoded with the
                                             table as it stood after the update
-                                            of its tail word. Updates of later
-                                            words, and ``ACC`` writes ordered
-                                            after that update, reach the
-                                            decoders from frame ``f + 1``,
+                                            of its tail word, or at its flush
+                                            for a flushed frame. Updates of
+                                            later words, and ``ACC`` writes
+                                            ordered after that point, reach
+                                            the decoders from frame ``f + 1``,
                                             even when they are applied before
                                             the decoders start frame ``f``.
 ``ACC[p]`` write and a frame's tail word    A write ordered before the tail
-                                            word's update is in that frame's
-                                            table. During traffic this order
-                                            is free, so the first frame that
-                                            uses the written value is free.
+                                            word's update (for a flushed
+                                            frame, before its flush) is in
+                                            that frame's table. During traffic
+                                            this order is free, so the first
+                                            frame that uses the written value
+                                            is free.
 Fabric reset during a write                 May or may not take effect. An
                                             ``ACC`` access that the core has
                                             started always completes, and the

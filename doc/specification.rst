@@ -86,9 +86,10 @@ For a frame with words ``f0`` to ``f(F-1)``:
   flushed: its tail is ``f(F-1)`` itself, and ``FLUSHES`` counts it.
 
 Only complete frames are decoded, and every complete frame is decoded and
-delivered, in order. Their decisions depend only on the accepted words (and on
-the register settings, see below), never on ``in_valid`` gaps, ``out_ready``
-back-pressure or the cycle in which a frame starts.
+delivered, in order. Apart from a flush, their decisions depend only on the
+accepted words (and on the register settings, see below), never on
+``in_valid`` gaps, ``out_ready`` back-pressure or the cycle in which a frame
+starts.
 
 Echo canceller
 --------------
@@ -114,9 +115,10 @@ The weights adapt by sign-sign LMS once per word. For word ``w`` and tap
 ``S(w) = sum over i of sgn(y(n) - N(d(n))) x sgn(ek(n))``
 
 with ``sgn(0) = 0``. The step is +1 for ``S > 0``, -1 for ``S < 0`` and 0
-otherwise, and 0 while the tap's ``LMS_ENABLE`` bit is clear. Steps saturate
-the weight at -512 and 511. The step of word ``w`` is first used by word
-``w + 8``: word ``w`` is cancelled with the weight after the steps of all
+otherwise, and 0 for a word cancelled while the tap's ``LMS_ENABLE`` bit is
+clear. Steps already made are still applied. Steps saturate the weight at
+-512 and 511. The step of word ``w`` is first used by word ``w + 8``: word
+``w`` is cancelled with the weight after the steps of all
 words up to ``w - 8``. This latency is counted in words, so the result does
 not depend on gaps in the input.
 
@@ -218,9 +220,9 @@ the pending table, which copies the shadow table once the adaptation has
 applied a frame's tail word (or at the frame's flush); and the working table,
 which copies the pending table when the sub-decoders start the frame. Frame
 ``f`` is therefore decoded with the shadow table as it stood after the update
-of its own tail word. The copies are made whether or not adaptation is
-enabled, so a table written over the bus reaches the decoders from the next
-copy on.
+of its tail word, or at its flush for a flushed frame. The copies are made
+whether or not adaptation is enabled, so a table written over the bus
+reaches the decoders from the next copy on.
 
 Control
 -------
@@ -241,7 +243,10 @@ previous table copy has been taken, and the history RAM that it will use is
 free. With ``in_valid`` and ``out_ready`` held high the block delivers one
 frame every 256 core cycles, that is ``224 x SUBDECODERS / 256`` decisions a
 cycle (14 at 16). Back-pressure stops the chain frame by frame and finally
-lowers ``in_ready``.
+lowers ``in_ready``. An ``ACC`` access that has found no free update slot in
+256 cycles also lowers ``in_ready`` for one cycle (Interface, Accesses that
+meet the data path). In the steady state above every access finds a free
+slot sooner, so the throughput holds.
 
 Pass-through
 ------------
@@ -253,9 +258,11 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized by two register
-stages in their own domain. While ``test_mode`` is high the synchronized
-resets follow the pins directly. A reset ends two rising edges of its clock
-after its pin rises. Every other register has a synchronous reset or none.
+stages in their own domain. A reset acts two rising edges of its clock after
+its pin falls and ends two rising edges after its pin rises. The fabric sees
+the core reset begin and end two ``fabric_clk`` edges after ``core_rst_n``
+falls and rises. While ``test_mode`` is high the synchronized resets follow
+the pins directly. Every other register has a synchronous reset or none.
 
 ``core_rst_n`` must stay low for at least 10 ``core_clk`` cycles and at least
 4 ``fabric_clk`` cycles (10 ns at the functional clocks). It clears the whole
@@ -279,10 +286,9 @@ not take effect.
 
 Both resets together, at their minimum length from any state, return the
 block to its reset state. A transfer is accepted from the first cycle after
-a reset ends. For the AHB port a core reset ends when the fabric sees it end,
-two ``fabric_clk`` edges after ``core_rst_n`` rises. The fabric takes the core
-reset from the pin, so after both resets together the first access after the
-fabric reset ends is accepted.
+a reset ends. For the AHB port a core reset ends when the fabric sees it
+end. The fabric takes the core reset from the pin, so after both resets
+together the first access after the fabric reset ends is accepted.
 
 Clock gating and test
 ---------------------
@@ -419,9 +425,9 @@ south       ``tx_out`` (below ``tx_in``), ``scan_*`` and
             ``test_mode`` (west half)
 =========== ======================================================
 
-Signals use M2 to M7. The static IR drop limit is 3% per rail, measured
-from the M9 straps. The chip grid above the block adds its own drop and must
-be budgeted at the chip level.
+Signals use M2 to M7. The block's static IR drop budget is 2.5% of the 3%
+limit per rail, measured from the M9 straps (Power grid, Drop). The chip
+grid above the block adds its own drop within the remaining 0.5%.
 
 Power grid
 ~~~~~~~~~~
