@@ -53,8 +53,9 @@ if {$mode eq "func"} {
   # function uses the reset synchronizers
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # shift mode holds the scan enable high
-  set_case_analysis 1 [get_ports scan_en]
+  # scan_en is left free in shift and timed as an input at 100 MHz: held at 1
+  # on the clock gates' test enables it stops OpenSTA from passing the clock
+  # through the gates, and every flip-flop behind a gate would go untimed
 
   # the reset synchronizers are bypassed in shift
   set_case_analysis 1 [get_ports test_mode]

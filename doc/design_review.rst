@@ -294,8 +294,8 @@ check or run that covers it.
 Clipped-sample counter
 ----------------------
 
-The plan of the clipped-sample counter (the specification, Clipped-sample
-counter) was read against the requirements before the ECO was built, by a
+The plan of the clipped-sample counter (Clipped-sample counter (planned), a
+change that is in no release) was read against the requirements before the ECO was built, by a
 reader who had no part in it, working the boundary cases of the clip
 condition, the read path, resets, clocking, scan and timing through it.
 

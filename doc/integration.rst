@@ -259,6 +259,25 @@ check-chains`` read from the release layout, and all 16 chains were shifted
 through in a simulation of its netlist (``make scan-shift`` in the release
 run).
 
+Faults of earlier releases
+--------------------------
+
+Releases 1.0 to 1.2 have two faults that release 1.3 mends.
+
+- An ``ACC`` access with ADAPT_ENABLE set waits for a core cycle in which no
+  word leaves the canceller. While words enter in every cycle and no frame
+  completes (every frame abandoned by the next ``in_sof``), no such cycle
+  comes, and ``hreadyout`` stays low, which stalls the AHB bus. Software
+  avoids it in those releases by clearing ADAPT_ENABLE around ``ACC``
+  accesses. From release 1.3 an access ends within the bound that the
+  interface gives (Turmeric-MLSE interface, Accesses that meet the data
+  path).
+- Their shift-mode constraints, in sign-off and in the hand-off
+  ``turmeric_shift.sdc``, hold ``scan_en`` at 1, and OpenSTA then passes no
+  clock through the clock gates, so the shift mode timed almost no gated
+  flip-flop. Use the shift constraints of release 1.3, which leave
+  ``scan_en`` free.
+
 Known weaknesses of release 1.2
 -------------------------------
 

@@ -144,7 +144,7 @@ their reset values on a core reset.
 ========== ====================== ===== =============== ==========================
 address    name                   type  reset           fields
 ========== ====================== ===== =============== ==========================
-0x000      ``ID``                 RO    0x544D0210      [31:16] 0x544D, [15:8]
+0x000      ``ID``                 RO    0x544D0110      [31:16] 0x544D, [15:8]
                                                         version, [7:0]
                                                         SUBDECODERS
 0x004      ``CONTROL``            RW    0x7             [0] ADAPT_ENABLE,
@@ -168,8 +168,6 @@ address    name                   type  reset           fields
                                                         ``in_sof``
 0x034      ``FLUSHES``            RO    0               frames flushed without a
                                                         next word
-0x038      ``CLIPPED_SAMPLES``    RO    0               canceller outputs
-                                                        changed by saturation
 0x100 +4p  ``ACC[p]``             RW    unwritten       [23:0] accumulator of
                                                         pattern p, read
                                                         sign-extended
@@ -179,14 +177,8 @@ address    name                   type  reset           fields
 
 ``MU`` and the echo delays are clamped on write: a value below the range is
 stored as its lower end and a value above it as its upper end, and reads
-return the stored value. Counters wrap at 2^32. ``CLIPPED_SAMPLES`` adds
-the number of clipped lanes of each word, 0 to 16, in one cycle (the
-specification, Echo canceller), and flushes add nothing.
-
-``CLIPPED_SAMPLES`` and version 2 are present from release 1.3. Release 1.2
-reads 0 at 0x038 and version 1 in ``ID``, so software can tell the two
-apart by ``ID[15:8]``. An unwritten accumulator reads
-as ``N0(p mod 4) x 2^16`` (the specification, Table adaptation).
+return the stored value. Counters wrap at 2^32. An unwritten accumulator
+reads as ``N0(p mod 4) x 2^16`` (the specification, Table adaptation).
 
 Accesses that meet the data path
 --------------------------------
@@ -250,10 +242,7 @@ Counter read while its event occurs         Returns the count as it stood in
                                             in that cycle is not included and
                                             shows in a later read. Which
                                             events of the transfer's own time
-                                            are included is free. This holds
-                                            for ``CLIPPED_SAMPLES`` too, and
-                                            a read includes all of a word's
-                                            clipped lanes or none.
+                                            are included is free.
 ``ECHO_WEIGHTk`` read while LMS runs        Returns the weight of the core
                                             cycle in which the access is
                                             carried out. Which steps of words

@@ -26,16 +26,12 @@ foreach line [split $sdc_log "\n"] {
 estimate_parasitics -placement
 
 # unconstrained endpoints and other timing setup faults
-# in shift the clock gates are held open by scan_en, which OpenSTA does not
-# propagate a clock through, so only function is held to a clean check_setup
-if {$mode eq "func"} {
-  utl::teeStringBegin
-  check_setup -verbose
-  set setup_log [utl::teeStringEnd]
-  foreach line [split $setup_log "\n"] {
-    if {[string trim $line] ne ""} {
-      lappend failures "check_setup ($mode): $line"
-    }
+utl::teeStringBegin
+check_setup -verbose
+set setup_log [utl::teeStringEnd]
+foreach line [split $setup_log "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend failures "check_setup ($mode): $line"
   }
 }
 

@@ -184,33 +184,35 @@ that of run 36, the last trial of the third attempt at the port registers.
 
 ## Release 1.3, in progress
 
-Release 1.3 adds the clipped-sample counter (`CLIPPED_SAMPLES` at 0x038)
-and reports version 2 in `ID` (Turmeric-MLSE interface, Registers). It is
-made as an ECO on release 1.2's final routed database, as the
-specification describes (Turmeric-MLSE specification, Clipped-sample
-counter). The frozen RTL, constraints and scripts stay as they are, so
-`make` still rebuilds release 1.2's database, and the RTL, model, case and
-bench changes are patches in `eco/` that `make clip-source` applies to a
-copy in `build/clip`. **Release 1.3 is not signed off**: its release run
-has not been made, and release 1.2 stays the signed-off release.
+Release 1.3 mends two faults of release 1.2 and lays the block out anew
+from the mended sources, in a new run of the whole flow rather than an ECO.
 
-What runs so far (runs/, clip_eco):
+- An `ACC` access with ADAPT_ENABLE set waited for a cycle in which no word
+  left the canceller, and while words of frames that never complete enter in
+  every cycle no such cycle came, so `hreadyout` stayed low. An access that
+  has waited 256 core cycles now holds `in_ready` low for one cycle to make
+  a free slot (Turmeric-MLSE interface, Accesses that meet the data path).
+  The mend is `patches/rtl.patch`, and the bench run `acc_wait`
+  (`patches/tb.patch`) drives the stream that stalled release 1.2.
+- The shift constraints held `scan_en` at 1, and OpenSTA passes no clock
+  through a clock gate whose test enable is held at 1, so sign-off's shift
+  mode timed almost no gated flip-flop. The shift mode now leaves `scan_en`
+  free and times it as an input at 100 MHz.
 
-- the patched bench on the patched RTL: every one of its 12 runs passes,
-  and `signoff run signoff/turmeric_clip.toml --only
-  lock,design,bench,coverage,mutants` passes on the patched copy (CI runs
-  it too);
-- the ECO stage (`make clip-layout`) on an earlier layout of release 1.2's
-  flow, not the released database: 429 cells added, none of the start
-  cells moved or resized, 709 nets to route again; equivalence with the
-  patched RTL's synthesis and the `[frozen]` checks pass on its result
-  before routing;
-- routing the touched nets alone, in cut-down sessions with the nets
-  around them held as fixed wiring, ended with 0 router violations on a
-  32-cell test ECO (runs/, clip_eco), but has not been run on the
-  clipped-sample ECO, so no ECO layout has been routed or signed off;
-- release 1.2's database rebuilds: run 40's routed base database equals
-  the release's byte for byte.
+`rtl/` and `tb/` stay as frozen; `make source` applies `patches/` to a copy
+in `build/source`, which the bench, the flow and sign-off read. Release
+1.2 rebuilds from its own commit, cfed24b. **Release 1.3 is not signed off
+yet.**
+
+## Clipped-sample counter (planned, in no release)
+
+The clipped-sample counter (Clipped-sample counter (planned)) was begun as
+an ECO on release 1.2's final database and is deferred. Its patches, its
+ECO scripts (`eco/`, `flow/clip_eco.tcl`, `flow/clip_patch.tcl`,
+`flow/eco_route_procs.tcl`) and its configuration
+`signoff/turmeric_clip.toml` stay in the tree outside the build and CI.
+They run at commit 40c71a1, where `make clip-function` passes and the ECO
+stage ends before routing (runs/, clip_eco).
 
 ## Tools
 
@@ -234,6 +236,7 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 
 | command | what it does |
 |---|---|
+| `make source` | applies `patches/` to a copy of `rtl/`, `tb/` and `model/` in `build/source`, which every other target reads |
 | `make sim` | builds the bench with Verilator and runs every bench run |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make check-vectors` | model self-test, and the committed cases equal a fresh generation |
@@ -242,7 +245,7 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 | `make synth`, `make floorplan`, `make place` | the flow stages, in `build/flow` |
 | `make place-check` | placed checks, floorplan and scan targets, `signoff --early` |
 | `make cts`, `make grt`, `make route`, `make finish` | the later flow stages, to GDS |
-| `make eco` | repair of the routed database before fill (far clock sinks, port registers, slew, setup and hold against extracted parasitics), only new and resized cells moved, then the block routed anew and finished as the `eco` variant, release 1.2's final layout (about two hours at eight threads) |
+| `make eco` | repair of the routed database before fill (far clock sinks, port registers, slew, setup and hold against extracted parasitics), only new and resized cells moved, then the block routed anew and finished as the `eco` variant, the final layout |
 | `make power-estimate` | idle and half-load ratios on a placed or clock-tree database, before routing |
 | `make congestion-layers`, `make congestion-image` | wire demand by layer at the transmit column, and the global-route congestion picture |
 | `make handoff` | GDS, netlist, LEF, SS and FF Liberty, SPEF and SDC in `build/handoff`, with their check |
@@ -251,11 +254,8 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 | `make own-checks` | gating share, SLVT share, utilization, chain balance, idle and half-load power ratios, port skew against 30 ps |
 | `make tree-targets` | after `make own-checks`: hold buffers in the final netlist, port registers against 20 ps at every corner with none moved by the routed repair, standard-cell area and full-load power against release 1.1's |
 | `make scan-shift` | shifts a pattern through all 16 chains of the final netlist |
-| `make clip-source`, `make clip-sim` | the release 1.3 patches applied to a copy in `build/clip`, and its bench runs |
-| `make clip-function` | `signoff` lock, design, bench, coverage and mutants on the patched copy |
-| `make clip-synth`, `make clip-layout` | the patched RTL's synthesis, and the clipped-sample ECO on release 1.2's final database (which must have release 1.2's MD5), to GDS as the `clip` variant |
 | `make reset-x-netlist` | four-state reset check in Icarus on the final netlist |
-| `make signoff` | the whole level from a clean checkout: release 1.2's flow and routed repair, the clipped-sample ECO on it, hand-off views, `signoff run` of the ECO's configuration, own checks, the clock-tree targets, scan shift and reset checks on the ECO netlist and the patched RTL |
+| `make signoff` | the whole level from a clean checkout: the patched sources, the flow and routed repair, hand-off views, `signoff run`, own checks, the clock-tree targets, scan shift and the reset checks on the final netlist and the patched RTL |
 
 `build/` is a scratch folder and may be a link to a cache. Everything in it
 is rebuilt from the committed files.
@@ -268,11 +268,12 @@ is rebuilt from the committed files.
 | `models/` | simulation models of the SRAM macros and of the clock-gate cell |
 | `model/` | the bit-exact reference model and the generator of the bench vectors |
 | `tb/` | the top-level bench and the four-state reset bench |
+| `patches/` | the changes to the frozen RTL and bench, applied by `make source` |
 | `tests/cases/` | generated bench vectors |
 | `constraints/` | the SDC of both modes |
 | `flow/` | flow settings and the floorplan, pin, macro, grid, scan and check scripts |
 | `scripts/` | the project's own checks |
-| `eco/` | the release 1.3 patches of the RTL, model, cases and bench, the logic that the ECO adds (`clip_patch.v`) and its make rules |
-| `signoff/` | the `signoff` configurations (the block and the clipped-sample ECO) and the locked limits; a pending list is kept there only while an item is open |
+| `eco/` | the planned clipped-sample counter's patches, logic and make rules, outside the build (they run at commit 40c71a1) |
+| `signoff/` | the `signoff` configuration of the block, the planned ECO's configuration (outside the build) and the locked limits; a pending list is kept there only while an item is open |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the table of runs and a record of each run that decided something |
