@@ -6,8 +6,10 @@ export TURMERIC_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 
 # synthesis
-# the patched copy of the frozen RTL (make source)
+# the patched copy of the frozen RTL (make source); the layout starts from
+# the frozen RTL's netlist with the ACC slot mend added to it (Makefile.inc)
 export VERILOG_FILES ?= $(sort $(wildcard $(TURMERIC_HOME)/build/source/rtl/*.v))
+export SYNTH_NETLIST_FILES ?= $(TURMERIC_HOME)/build/acc_slot/turmeric.v
 export SDC_FILE = $(TURMERIC_HOME)/constraints/turmeric.sdc
 export SYNTH_HDL_FRONTEND = slang
 # the platform maps at the fast corner unless told otherwise
