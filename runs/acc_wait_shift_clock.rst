@@ -2,7 +2,9 @@ ACC wait and the shift-mode clock
 =================================
 
 Two faults of release 1.2, mended together for release 1.3 and laid out in
-one new run of the whole flow (run 43).
+one new run of the whole flow (run 44). Run 43, the same flow from a flat
+synthesis of the patched RTL, was stopped after its base routing because of
+the synthesis below.
 
 ACC access that never ends
 --------------------------
@@ -45,6 +47,47 @@ to 320 cycles                          to see the check fail
 
 The eleven earlier bench runs pass on the patched RTL, the workload run's
 throughput check among them.
+
+Synthesis of the patched RTL
+----------------------------
+
+Run 43 synthesized the patched RTL flat, as the flow synthesizes the frozen
+RTL. Its netlist came out 6.5% larger, and a CI rehearsal on that commit
+failed the floorplan check:
+
+.. code-block:: text
+
+   utilization at floorplan: 58.1% (22039 um2 over 37923 um2)
+   FAIL utilization 58.1% is outside 54.0 +- 3.0%
+
+The mend itself is nine flip-flops and a few gates. ORFS synthesis
+(``synth_stat.txt``), one run each:
+
+=============================================== =============== ===========
+RTL                                             chip area (um2) cells
+=============================================== =============== ===========
+frozen                                          19,651.6        reference
+patched                                         20,930.3        +12,063
+patched, files read in reverse order            20,930.3        same
+frozen, files read in reverse order             19,651.6        same
+=============================================== =============== ===========
+
+The added cells are spread over the whole block (1,075 fewer XNOR2x2_R and 1,685
+fewer MAJ cells, and more AO, OA and NAND cells), so ABC mapped unchanged
+logic differently. A hierarchical synthesis of both (``make synth-units``)
+shows the same: each of the 16 identical sub-decoders, whose RTL did not
+change, maps to 425.7 um2 with the patch and 444.1 um2 without it. The
+mapping of the flat block depends on all of its logic, so a post-freeze change
+cannot be synthesized with the rest.
+
+The layout's netlist is therefore the frozen RTL's synthesis with the mend
+added to it (``flow/acc_slot_patch.v``, mapped by ``flow/acc_slot_map.tcl``
+and joined by ``flow/acc_slot_netlist.py``): 30 cells (2.8 um2) and the nine
+flip-flops, with the D pin of ``frontend.framing.ready`` and the enable of
+its clock gate rewired. The RTL patch was written to match it (``ready`` loads
+``ready_next & ~word_hold``, and ``word_hold`` opens the input's control
+gate). Sign-off's equiv and rtl checks prove the layout against that
+netlist and against the patched RTL.
 
 Shift mode without a clock behind the gates
 -------------------------------------------

@@ -200,9 +200,14 @@ from the mended sources, in a new run of the whole flow rather than an ECO.
   free and times it as an input at 100 MHz.
 
 `rtl/` and `tb/` stay as frozen; `make source` applies `patches/` to a copy
-in `build/source`, which the bench, the flow and sign-off read. Release
-1.2 rebuilds from its own commit, cfed24b. **Release 1.3 is not signed off
-yet.**
+in `build/source`, which the bench and sign-off read. The layout does not
+start from a synthesis of that copy: flat synthesis maps the whole block
+afresh on any RTL change, and the patched RTL came out 6.5% larger, with
+unchanged modules mapped differently (runs/, acc_wait_shift_clock). Its
+netlist is the frozen RTL's synthesis with the mend added as 30 mapped cells
+and nine flip-flops (`flow/acc_slot_*`), and sign-off proves the layout
+against that netlist and against the patched RTL. Release 1.2 rebuilds from
+its own commit, cfed24b. **Release 1.3 is not signed off yet.**
 
 ## Clipped-sample counter (planned, in no release)
 
@@ -242,6 +247,7 @@ constraint, placement, power-grid and floorplan checks and `signoff --early`.
 | `make check-vectors` | model self-test, and the committed cases equal a fresh generation |
 | `make reset-x` | four-state reset check in Icarus |
 | `make check-function` | `signoff` lock, design, bench, coverage and mutants |
+| `make frozen-synth` | synthesis of the frozen RTL, to which the ACC slot mend is added as mapped cells (`build/acc_slot/turmeric.v`), the netlist of the layout |
 | `make synth`, `make floorplan`, `make place` | the flow stages, in `build/flow` |
 | `make place-check` | placed checks, floorplan and scan targets, `signoff --early` |
 | `make cts`, `make grt`, `make route`, `make finish` | the later flow stages, to GDS |
