@@ -125,6 +125,13 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       40's database (release
       1.2), routing left out,
       8 threads (new endpoints)
+43    8fb8b1a, patched RTL       global route -         -         -      0         -     16,061     acc_wait_shift_clock
+      synthesized flat, clone,
+      12 threads, stopped in
+      detailed routing
+44    8a9b080, frozen netlist    running      -         -         -      -         -     -          acc_wait_shift_clock
+      with the ACC slot mend,
+      clone, 12 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 
 Run 37 is the release run of release 1.2, ``make signoff`` from a clean
