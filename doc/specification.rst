@@ -22,7 +22,8 @@ The RTL is frozen at commit 4786bff. Later RTL changes need a reason from a
 report, a review or a failing test, and are made as an ECO on the frozen
 design.
 
-The RTL has changed once since the freeze, for half-load power. The first
+The RTL has changed twice since the freeze. The first change was for
+half-load power. The first
 routed layout drew 72.79% of its full-load standard-cell power at half load
 against the limit of 65% (Power ratios of the first routed layout), and the
 canceller drew more at half load than at full load, because its stages
@@ -32,6 +33,13 @@ of the table adaptation still between words, and adds the nested clock gates
 described under clock gating. It is a change of the RTL itself, not an ECO,
 so the layout is rebuilt from it. Decisions, outputs, register reads and
 every cycle at the ports are unchanged.
+
+The second change, from release 1.3, ends every ``ACC`` access within a
+bound. An access that has waited 256 cycles for a free update slot holds
+``in_ready`` low for one cycle (Throughput). ``rtl/`` stays as frozen, and
+the change is a patch that the build applies to a copy. The layout's netlist
+is the frozen RTL's synthesis with the change added as mapped cells, because
+a flat synthesis of the patched RTL maps the unchanged logic differently.
 
 Symbols and levels
 ------------------
