@@ -8,6 +8,8 @@ import json
 import re
 import sys
 
+from check_port_skew import function_port_skew_ps
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--signoff", required=True, help="sign-off report.json of the final layout")
@@ -48,8 +50,8 @@ except OSError as error:
 try:
     with open(args.signoff) as handle:
         signoff = json.load(handle)
-    skew_ps = figure(signoff, "clocks", "port_skew_ns") * 1000.0
-    verdict("port registers", f"{skew_ps:.1f} ps from the mean at the worst corner, at most {args.port_skew_ps:.0f}",
+    skew_ps, item = function_port_skew_ps(signoff)
+    verdict("port registers", f"{skew_ps:.1f} ps from the mean at the worst corner ({item}), at most {args.port_skew_ps:.0f}",
             skew_ps <= args.port_skew_ps)
     area = figure(signoff, "placement", "cell_area_um2")
     verdict("standard-cell area", f"{area:.2f} um2, below {args.area_um2:.2f}", area < args.area_um2)
