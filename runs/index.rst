@@ -129,8 +129,9 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       synthesized flat, clone,
       12 threads, stopped in
       detailed routing
-44    8a9b080, frozen netlist    running      -         -         -      -         -     -          acc_wait_shift_clock
+44    8a9b080, frozen netlist    ECO route    8.0       0         6.8    0         0     14,671     acc_wait_shift_clock
       with the ACC slot mend,
+      make finish and make eco,
       clone, 12 threads
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
 

@@ -54,40 +54,42 @@ synthesis to global route (run 38).
 
 ## Targets and results
 
-Figures come from run 37, the release run of release 1.2 (`make
-signoff` in a clean clone of commit cfed24b at eight threads; runs/,
-release_1_2). Timing, power and IR drop
+Figures come from run 44, the layout of release 1.3 with the ACC slot mend
+and the shift constraints that time `scan_en` (`make finish` and `make eco`
+in a clean clone of commit 8a9b080 at twelve threads, then sign-off and the
+own checks; runs/, acc_wait_shift_clock). Release 1.2's figures are in its
+section below and in runs/, release_1_2. Timing, power and IR drop
 rest on the abstract SRAM views (typical timing only, derated by 10%; power
 as the specification states it), so those figures are estimates. The rows
 of the clock-tree targets give release 1.1's figures (run 25) before
-release 1.2's.
+run 44's.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 14 decisions a cycle, 0.875 per sub-decoder | 14.000 (16 sub-decoders) | `signoff` bench, goals |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass | `signoff` |
 | equivalence, gate-level bench | final netlist equals synthesis and RTL | pass | `signoff` equiv, rtl, gatesim |
-| outline | 2:1, long edges north and south, 54% at start, die at most 39,726 um2 | die 279.72 x 142.02 um (39,726 um2); 54.74% at floorplan, 57% in the flow's final report | `make check-utilization`, `signoff` goals |
-| setup at SS, 1.0 GHz | 0 ps | 4.1 ps; `tx_out` budgets met | `signoff` slack |
-| hold at FF, and shift hold | 0 ps | 8.8 ps at FF in both modes; SS and TT met | `signoff` slack |
-| port register skew | 30 ps of the mean | 16.6 ps at SS, the worst corner | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
-| clock slew at TT | 60 ps | 48.1 ps | `signoff` clocks |
-| pin slew | Liberty's 320 ps | 286 ps at SS | `signoff` electrical |
-| static IR drop | 3% per rail | 1.30% (VSS), 1.04% (VDD) | `signoff` ir |
+| outline | 2:1, long edges north and south, 54% at start, die at most 39,726 um2 | die 279.72 x 142.02 um (39,726 um2); 54.76% at floorplan | `make check-utilization`, `signoff` goals |
+| setup at SS, 1.0 GHz | 0 ps | 8.0 ps; `tx_out` budgets met | `signoff` slack |
+| hold at FF, and shift hold | 0 ps | 6.8 ps at FF in both modes; shift 10.8 ps at SS, with `scan_en` timed at 100 MHz (1,121 ps of setup) | `signoff` slack |
+| port register skew | 30 ps of the mean | 17.2 ps at SS, the worst corner, in function | `signoff` clocks (50 ps), `make check-port-skew` (30 ps) |
+| clock slew at TT | 60 ps | 43.5 ps | `signoff` clocks |
+| pin slew | Liberty's 320 ps | 297 ps at SS | `signoff` electrical |
+| static IR drop | 2.5% of the 3% per rail | 1.52% (VSS), 1.41% (VDD) | `signoff` ir |
 | DRC, LVS | kit deck, no class beyond a stock block's; LVS clean | clean; LVS pass | `signoff` drc, lvs |
-| SLVT share | at most 25% of cells | 18.23% of logic cells | `make check-slvt` |
+| SLVT share | at most 25% of cells | 18.12% of logic cells | `make check-slvt` |
 | flops behind clock gates | at least 92% outside the pass-through | 99.91% | `make check-gating` |
-| idle power | at most 16% of full load | 7.67% | `make check-power` |
-| half-load power | at most 65% of full load | 62.01% | `make check-power` |
-| scan | 16 chains within 10%, shifted in simulation | 16 chains of 819 to 828 (1.011); all 16 shift in the routed netlist | `make check-chains`, `make scan-shift` |
+| idle power | at most 16% of full load | 7.75% | `make check-power` |
+| half-load power | at most 65% of full load | 62.06% | `make check-power` |
+| scan | 16 chains within 10%, shifted in simulation | 16 chains of 821 to 828 (1.009); all 16 shift in the routed netlist | `make check-chains`, `make scan-shift` |
 | four-state reset | no unknown control output after reset | pass | `make reset-x` |
 | hand-off views | every view read back | pass | `make handoff` |
-| hold buffers (clock-tree target) | at most 4,000 in the final netlist | release 1.1: 12,790 (missed); release 1.2: 2,939 | `make tree-targets` |
-| port registers (clock-tree target) | 20 ps of the mean at SS, TT and FF, none moved by the routed repair | release 1.1: 28.8 ps, one register moved (missed); release 1.2: 16.6 / 13.9 / 12.9 ps at SS / TT / FF, none moved | `make tree-targets` |
-| standard-cell area (clock-tree target) | below release 1.1's 15,314.4 um2 | release 1.2: 14,634.4 um2 (-4.4%) | `make tree-targets` |
-| full-load power (clock-tree target) | standard cells below release 1.1's 69.32 mW | release 1.2: 68.23 mW (-1.6%) | `make tree-targets` |
+| hold buffers (clock-tree target) | at most 4,000 in the final netlist | release 1.1: 12,790 (missed); run 44: 3,355 | `make tree-targets` |
+| port registers (clock-tree target) | 20 ps of the mean at SS, TT and FF, none moved by the routed repair | release 1.1: 28.8 ps, one register moved (missed); run 44: 17.2 / 15.8 / 16.4 ps at SS / TT / FF, none moved | `make tree-targets` |
+| standard-cell area (clock-tree target) | below release 1.1's 15,314.4 um2 | run 44: 14,670.6 um2 (-4.2%) | `make tree-targets` |
+| full-load power (clock-tree target) | standard cells below release 1.1's 69.32 mW | run 44: 68.61 mW (-1.0%) | `make tree-targets` |
 
-Power on the sustained window was 115.4 mW, of which 47.2 mW are the
+In release 1.2, power on the sustained window was 115.4 mW, of which 47.2 mW are the
 memories' stated estimates; idle drew 52.2 mW (runs/, release_1_2). The
 final netlist holds 2,939 hold buffers, and sign-off's clock skew is 95.9
 ps. Against release 1.1 the idle ratio moved from 8.00% to 7.67% and the
@@ -207,7 +209,33 @@ unchanged modules mapped differently (runs/, acc_wait_shift_clock). Its
 netlist is the frozen RTL's synthesis with the mend added as 30 mapped cells
 and nine flip-flops (`flow/acc_slot_*`), and sign-off proves the layout
 against that netlist and against the patched RTL. Release 1.2 rebuilds from
-its own commit, cfed24b. **Release 1.3 is not signed off yet.**
+its own commit, cfed24b.
+
+Run 44 laid the mended block out in a clean clone of commit 8a9b080 at
+twelve threads (`make finish` and `make eco`, 125 and 60 minutes), and the
+remaining steps of `make signoff` ran on it with the checks of commit
+120c121, whose layout inputs are those of 8a9b080 (runs/,
+acc_wait_shift_clock):
+
+- `signoff run --record`: **SIGNOFF PASS**, 28 checks passed, with the new
+  record in `runs/signoff.csv` (the shift mode now times 13,318 more
+  endpoints). Setup 8.0 ps at SS on `backend.control.step_count[0]` to
+  `backend.subdecoder[5].unit.code_back1[0]`, hold 6.8 ps at FF, shift
+  hold 10.8 ps at SS, and `scan_en` setup in shift 1,121 ps. Equivalence
+  with the mended netlist and the patched RTL, gate-level bench, DRC, LVS
+  and IR drop (1.52% VSS, 1.41% VDD) pass.
+- own checks: port registers within 17.2 ps of the mean in function,
+  gating share 99.91%, SLVT share 18.12%, utilization 54.76% at the
+  floorplan, idle 7.75% and half load 62.06% of full load; clock-tree
+  targets: 3,355 hold buffers, 14,670.6 um2 of standard cells, 68.61 mW
+  at full load, no port register moved; scan shift of all 16 chains (821
+  to 828 flip-flops) and the four-state reset check on the final netlist
+  and the patched RTL pass; hand-off views written and read back.
+
+Release 1.3 is not cut yet: `signoff run --release`, the DRC seeds, the
+integration notes' figures and the release run of `make signoff` from a
+clean clone of the release commit were not run. The integration notes and
+the table above still give release 1.2's figures.
 
 ## Clipped-sample counter (planned, in no release)
 
