@@ -12,9 +12,10 @@ flat block, `turmeric`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 ![routed turmeric](doc/images/final.png)
 
-The picture is release 1.2's routed layout (run 37; runs/, release_1_2),
-drawn by `make final-images` (its `final_signals.png`, reduced to 800
-pixels wide with ImageMagick). The M8 and M9 straps are left out: macros
+The picture is run 44's routed layout, release 1.3's (runs/,
+acc_wait_shift_clock), drawn by `make final-images` (its
+`final_signals.png`, reduced to 800 pixels wide and 128 colours with
+ImageMagick). The M8 and M9 straps are left out: macros
 with their names, signal wiring on M2 to M7, the transmit
 bus as the column east of the middle, pins at the edges.
 
