@@ -187,8 +187,9 @@ that of run 36, the last trial of the third attempt at the port registers.
 
 ## Release 1.3, in progress
 
-Release 1.3 mends two faults of release 1.2 and lays the block out anew
-from the mended sources, in a new run of the whole flow rather than an ECO.
+Release 1.3 mends two faults of release 1.2 and lays the block out anew,
+in a new run of the whole flow from the frozen RTL's netlist with the mend
+added, rather than an ECO.
 
 - An `ACC` access with ADAPT_ENABLE set waited for a cycle in which no word
   left the canceller, and while words of frames that never complete enter in
@@ -235,8 +236,8 @@ acc_wait_shift_clock):
 
 Release 1.3 is not cut yet: `signoff run --release`, the DRC seeds, the
 integration notes' figures and the release run of `make signoff` from a
-clean clone of the release commit were not run. The integration notes and
-the table above still give release 1.2's figures.
+clean clone of the release commit were not run. The integration notes
+still give release 1.2's figures.
 
 ## Clipped-sample counter (planned, in no release)
 
