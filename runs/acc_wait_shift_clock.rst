@@ -217,3 +217,4 @@ the abstract SRAM views and are estimates.
 Not run: ``signoff run --release``, further DRC seeds, and ``make signoff``
 in one piece from a clean clone of the release commit. The stage times above
 add up to about four and a half hours for that run at twelve threads.
+Run 45 ran them on commit 4b5915a (release_1_3).

@@ -133,7 +133,21 @@ run   state                      stage        WNS (ps)  TNS (ps)  hold   overflo
       with the ACC slot mend,
       make finish and make eco,
       clone, 12 threads
+45    4b5915a, make signoff,     ECO route    8.0       0         6.8    0         0     14,671     release_1_3
+      clean clone beside the
+      locked limits, 12 threads
+      (release run of release
+      1.3)
 ===== ========================== ============ ========= ========= ====== ========= ===== ========== ===========================
+
+Run 45 is the release run of release 1.3, ``make signoff`` from a clean
+clone of commit 4b5915a beside the locked limits, in 209 minutes. Its
+sign-off run ends SIGNOFF PASS with 29 checks, record among them, and
+every figure equals run 44's, from the same flow inputs; ``--release`` on
+the same layout ends SIGNOFF PASS with 29 checks: release 1.3 is signed
+off (release_1_3). Runs 43 and 44 lay out the ACC slot mend and the shift
+constraints (acc_wait_shift_clock): run 43 synthesized the patched RTL
+flat and was stopped, run 44 is the frozen netlist with the mend added.
 
 Run 37 is the release run of release 1.2, ``make signoff`` from a clean
 clone of commit cfed24b (attempt 3 and the scan-out buffers) beside the
