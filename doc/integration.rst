@@ -5,9 +5,9 @@ Integration notes
 symbols over four instances, so the die carries 16. Ports and registers are
 in the interface description (Turmeric-MLSE interface, all sections).
 
-The figures come from release 1.2: run 37 of the run records, ``make
-signoff`` at eight threads in a clean clone of commit cfed24b, and the
-hand-off, sign-off and power runs on its layout (run records, Release 1.2).
+The figures come from release 1.3: run 45 of the run records, ``make
+signoff`` at twelve threads in a clean clone of commit 4b5915a, and the
+hand-off, sign-off and power runs on its layout (run records, Release 1.3).
 That layout is signed off: ``signoff run --release`` on it ends SIGNOFF
 PASS. Every figure that rests on the
 memories' abstract views (timing, memory power, IR drop) is an estimate.
@@ -92,38 +92,38 @@ clock          corner mean arrival,    farthest port      mean arrival,    earli
                       all registers    register from the  hand-off session clock pin of the
                       (sign-off, ps)   mean (sign-off)    (ps)             model (ps)
 ============== ====== ================ ================== ================ ==================
-``core_clk``   SS     385.3            -16.5 ps           357.0            129.4 / 419.4
-``core_clk``   TT     287.5            -13.9 ps           -                -
-``core_clk``   FF     232.5            -12.9 ps           222.5            79.6 / 273.3
-``fabric_clk`` SS     146.4            -3.8 ps            123.3            117.2 / 127.8
-``fabric_clk`` TT     106.9            -2.9 ps            -                -
-``fabric_clk`` FF     85.4             -2.4 ps            77.0             73.3 / 80.0
+``core_clk``   SS     382.7            -17.2 ps           382.7            127.9 / 410.3
+``core_clk``   TT     285.5            +15.8 ps           -                -
+``core_clk``   FF     230.7            +16.4 ps           230.7            78.5 / 264.1
+``fabric_clk`` SS     147.9            -4.0 ps            147.9            117.7 / 128.5
+``fabric_clk`` TT     108.1            -3.0 ps            -                -
+``fabric_clk`` FF     86.4             -2.5 ps            86.4             73.9 / 81.0
 ============== ====== ================ ================== ================ ==================
 
 The first two columns come from sign-off's clocks check of the release
 layout, over 790 port registers of ``core_clk`` and 80 of ``fabric_clk``
-in the function mode; the farthest port register is
-``backend.output_port.out_data[21]`` at every corner for ``core_clk``, and
-``ahb_slave.error_level`` for ``fabric_clk``, within the specification's
-30 ps at every corner and within the clock-tree target of 20 ps. The
-sign-off means are the reference of the port budgets. The port delays of
-the hand-off SDC refer to the clock pins of the registers nearest the
-sign-off mean at SS, and the same pins serve at FF. The hand-off column is
-the mean that release 1.2's hand-off sessions wrote beside the timing models
-(``turmeric_ss_clocks.txt``, ``turmeric_ff_clocks.txt``), which is not the
-budget reference (Known weaknesses of release 1.2). The last column holds
-the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing
-models.
+in the function mode. For ``core_clk`` the farthest port register is
+``core_reset_sync.stage2`` at SS and
+``backend.subdecoder[12].unit.path_metrics[35]`` at TT and FF; for
+``fabric_clk`` it is ``ahb_slave.ready_level``. All lie within the
+specification's 30 ps at every corner and within the clock-tree target of
+20 ps. The sign-off means are the reference of the port budgets. The port
+delays of the hand-off SDC refer to the clock pins of the registers nearest
+the sign-off mean at SS, and the same pins serve at FF. The hand-off column
+is the mean that the hand-off sessions wrote beside the timing models
+(``turmeric_ss_clocks.txt``, ``turmeric_ff_clocks.txt``); it equals
+sign-off's to 0.1 ps. The last column holds the rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models.
 The arcs of the timing models already count from the clock pin, so chip
 timing with the models needs no latency of its own for the block.
 
 The hand-off check found every port arc of both timing models within its
-budget (Hand-off views). At SS the tightest are ``out_ready`` (387.8 ps of
-520 ps setup), ``in_ready`` (393.1 of 570 clock-to-output), ``in_valid``
-(391.4 of 570 setup), ``out_valid`` (350.4 of 520 clock-to-output) and, on
-the transmit bus, ``tx_in[171]`` (201.6 of 420 setup) and ``tx_out[8]``
-(174.2 of 420). At FF the check reads every hold and clock-to-output figure
-at -10 ps or less, and the nearest is ``haddr[11]`` hold at -31.1 ps.
+budget (Hand-off views). At SS the tightest are ``out_ready`` (437.8 ps of
+520 ps setup), ``in_valid`` (401.7 of 570 setup), ``out_valid`` (379.3 of
+520 clock-to-output), ``in_ready`` (319.3 of 570 clock-to-output) and, on
+the transmit bus, ``tx_in[238]`` (226.4 of 420 setup) and ``tx_out[5]``
+(155.7 of 420). At FF the check reads every hold and clock-to-output figure
+at -10 ps or less, and the nearest is ``hwdata[30]`` hold at -37.7 ps.
 
 The two domains meet only inside the block, in the AHB handshake, with paths
 bounded to 1.0 ns and no hold check. The chip level needs no exception for
@@ -177,7 +177,7 @@ Power
 
 Power of one instance at TT in the function mode, over the steady window of
 each bench run, from the power runs of the release layout (run records,
-Release 1.2). The memory figures are the specification's
+Release 1.3). The memory figures are the specification's
 stated power (8 mW for a 256 x 128, 3 mW for a two-port macro), with the
 switching power of the nets that the memories drive, and are estimates.
 
@@ -185,15 +185,15 @@ switching power of the nets that the memories drive, and are estimates.
 load      bench run                   standard cells memories     total mW
                                       mW             mW (est.)    (16 instances)
 ========= =========================== ============== ============ ==============
-full      sustained workload          68.23          47.15        115.38 (1,846)
-half      ``in_valid`` half the       42.30          47.08        89.39 (1,430)
+full      sustained workload          68.61          47.16        115.76 (1,852)
+half      ``in_valid`` half the       42.58          47.09        89.66 (1,435)
           cycles
-idle      ``in_valid`` low, transmit  5.24           47.00        52.24 (836)
+idle      ``in_valid`` low, transmit  5.32           47.00        52.32 (837)
           bus at full activity
 ========= =========================== ============== ============ ==============
 
 Power was not computed at SS or FF, and the gate-level runs have no cell
-delays, so glitch power is left out. Half load is 62.01% and idle 7.67% of
+delays, so glitch power is left out. Half load is 62.06% and idle 7.75% of
 full load (standard cells), within the limits of 65% and 16%.
 
 Power grid
@@ -212,7 +212,7 @@ M9 straps                         vertical, 1.6 um wide, 2.4 um apart, one VDD a
                                   one VSS in every 8 um
 M9 offset                         first strap centred 2 um east of the core edge,
                                   which is at x = 2.16 um
-M9 strap centres (release 1.2     VSS at x = 4.16 + 8k um (35 straps), VDD at
+M9 strap centres (release 1.3     VSS at x = 4.16 + 8k um (35 straps), VDD at
 abstract)                         x = 8.16 + 8k um (34 straps), y = 2.12 to 139.90 um
 cell rails                        M1 and M2, 18 nm wide on the 0.54 um row pitch
 memory grid                       M8 horizontal, 1.6 um wide, 3.4 um apart, 10 um
@@ -224,8 +224,8 @@ memory grid                       M8 horizontal, 1.6 um wide, 3.4 um apart, 10 u
 The specification gives the block 2.5% (17.5 mV) of the 3% static IR drop
 limit per rail, measured from the M9 straps with ideal supplies. The drop of
 the chip grid down to the M9 straps adds to the block's and must fit in the
-remaining 0.5%. The release run drops 1.30% (9.11 mV, VSS) and 1.04%
-(7.27 mV, VDD) at worst, with the memories at the specification's stated
+remaining 0.5%. The release run drops 1.52% (10.62 mV, VSS) and 1.41%
+(9.88 mV, VDD) at worst, with the memories at the specification's stated
 power, an estimate because it rests on those figures. The first routed
 layout, with an earlier grid, dropped 8.66%.
 
@@ -239,20 +239,19 @@ runs from ``scan_in[i]`` to ``scan_out[i]``.
 ============ ============ =============== =====================================
 chains       length       output          lockup latch
 ============ ============ =============== =====================================
-0, 1, 6, 7,  827 flops    inverted        none
+0, 1, 6, 9,  828 flops    not inverted    none
 10
-2            821 flops    inverted        none
-3            824 flops    not inverted    one
-4, 14        828 flops    not inverted    none
-5, 8, 12     825 flops    inverted        none
-9            819 flops    inverted        none
-11           824 flops    not inverted    none
-13           826 flops    not inverted    none
-15           823 flops    inverted        none
+2, 13        823 flops    inverted        none
+3, 4         827 flops    inverted        none
+5            827 flops    inverted        one
+7, 12        826 flops    not inverted    none
+8, 15        825 flops    inverted        none
+11           821 flops    inverted        none
+14           822 flops    not inverted    none
 ============ ============ =============== =====================================
 
 The scan flip-flops have only an inverted output, so a chain of odd length
-inverts the shifted data. The lockup latch sits where chain 3 passes from
+inverts the shifted data. The lockup latch sits where chain 5 passes from
 ``fabric_clk`` to ``core_clk`` flip-flops. A full load or unload takes 828
 shift cycles. The chain lengths and latches are those that ``make
 check-chains`` read from the release layout, and all 16 chains were shifted
@@ -278,35 +277,27 @@ Releases 1.0 to 1.2 have two faults that release 1.3 mends.
   flip-flop. Use the shift constraints of release 1.3, which leave
   ``scan_en`` free.
 
-Known weaknesses of release 1.2
+Known weaknesses of release 1.3
 -------------------------------
 
 The release layout passes sign-off and every project check. These are its
 known weaknesses, with the figures of the release run:
 
-- Setup at SS has 4.1 ps of margin (release 1.1: 15.1 ps), on the path
-  from ``backend.control.step_count[0]`` to
-  ``backend.subdecoder[14].unit.code_back1[0]``. Hold at FF has 8.8 ps.
-- The clock gate of ``backend.subdecoder[11]`` has one buffer level more
-  than the other gates of its size, and its four branch nets drive 9 to 17
-  leaf buffers over 66 to 94 um, with up to 91 ps of slew at SS at their
-  slowest input with sign-off's parasitics; the branch nets of
-  ``backend.subdecoder[5]`` reach 118 ps. The gate's registers lie from
-  -1.4 to +26.5 ps of the mean arrival that the probe reads (run records,
-  Clock tree trace and scan order after the tree, "The subdecoder[11]
-  subtree, traced"). Its port registers are within the 16.6 ps that
-  sign-off reads for all port registers.
-- Clock skew is 95.9 ps, a tenth of the period, because the gated branches
-  arrive ahead of the ungated register leaves.
-- The mean clock arrival written beside release 1.2's timing models is
-  357.0 ps at SS for ``core_clk``, 28.3 ps below sign-off's 385.3 ps
-  (Clocks), because the hand-off session took it without the clock port's
-  driving cell. The hand-off SDC's reference pins are sign-off's, so it
-  is not affected. The budget reference is sign-off's 385.3 ps, counted
-  from the input of the cell that drives the clock pin; 357.0 ps is the
-  same mean from the pin with an ideal edge, as the timing models count
-  their arcs (run record Hand-off clock reference).
-- The netlist holds 2,939 hold buffers (release 1.1: 12,790).
+- Setup at SS has 8.0 ps of margin, on the path from
+  ``backend.control.step_count[0]`` to
+  ``backend.subdecoder[5].unit.code_back1[0]``, and hold at FF 6.8 ps, on
+  the write data of ``backend.history.ram0``, whose timing view is an
+  estimate.
+- Clock skew is 90.7 ps, about a tenth of the period, because the gated
+  branches arrive ahead of the ungated register leaves.
+- The clock subtrees of the ``backend.subdecoder[11]`` and
+  ``backend.subdecoder[5]`` gates were probed on release 1.2's layout
+  only. There the first had one buffer level more than the other gates of
+  its size, and their branch nets had up to 91 and 118 ps of slew at SS.
+  On release 1.3 sign-off reads the clock slew at TT within 43.5 ps and
+  every port register within 17.2 ps of the mean.
+- The netlist holds 3,355 hold buffers, below the clock-tree target of
+  4,000.
 
 Hand-off views
 --------------
@@ -367,7 +358,7 @@ The timing models hold the function mode only (``scan_en`` and
 ``test_mode`` at 0), so they have no scan arcs. Shift timing at the chip
 level uses the netlist with its SPEF and ``turmeric_shift.sdc``. The models
 list VDD and VSS as input pins without capacitance, which the chip level
-must tie to its supplies or ignore. Their cell area (21,372.9 um2 in the
+must tie to its supplies or ignore. Their cell area (21,408.8 um2 in the
 release layout) is the sum of the cell areas, while the outline in the
 abstract is 39,726 um2.
 

@@ -720,23 +720,22 @@ timing repair follows.
 The clock tree and the scan order are held to these targets, which are the
 design's own and come on top of the limits above:
 
-================================================ =========================== =========================
-target                                           release 1.1 (run 25)        release 1.2 (run 37)
-================================================ =========================== =========================
-at most 4,000 hold buffers in the final netlist  12,790                      2,939
-port registers within 20 ps of the mean at SS,   28.8 ps at SS, through the  16.6 / 13.9 / 12.9 ps at
-TT and FF, with no register moved by the routed  routed repair's register    SS / TT / FF, none moved
-repair                                           move
-standard-cell area below release 1.1's           15,314.4 um2                14,634.4 um2
-full-load standard-cell power below release      69.32 mW                    68.23 mW
+================================================ ====================== ====================== ======================
+target                                           release 1.1 (run 25)   release 1.2 (run 37)   release 1.3 (run 45)
+================================================ ====================== ====================== ======================
+at most 4,000 hold buffers in the final netlist  12,790                 2,939                  3,355
+port registers within 20 ps of the mean at SS,   28.8 ps at SS, through 16.6 / 13.9 / 12.9 ps  17.2 / 15.8 / 16.4 ps
+TT and FF, with no register moved by the routed  the routed repair's    at SS / TT / FF, none  at SS / TT / FF, none
+repair                                           register move          moved                  moved
+standard-cell area below release 1.1's           15,314.4 um2           14,634.4 um2           14,670.6 um2
+full-load standard-cell power below release      69.32 mW               68.23 mW               68.61 mW
 1.1's
-================================================ =========================== =========================
+================================================ ====================== ====================== ======================
 
 The idle and half-load ratios, the gating share and the SLVT share keep
-their limits: in release 1.2 they are 7.67%, 62.01%, 99.91% and 18.23%
-(release 1.1: 8.00%, 62.13%, 99.91% and 16.85%). Run 30, an earlier
-candidate for release 1.2, failed sign-off on one scan-out port without a
-buffer, which the flow has fixed since; it was not released.
+their limits: in release 1.3 they are 7.75%, 62.06%, 99.91% and 18.12%
+(release 1.2: 7.67%, 62.01%, 99.91% and 18.23%; release 1.1: 8.00%,
+62.13%, 99.91% and 16.85%).
 
 
 Routed repair
@@ -768,9 +767,9 @@ parasitics extracted with the platform's rules and read at SS and FF:
   delay, left its input slew out: at the far end of a parent net with 77 ps
   of slew it took 39 ps, and the register so moved ended at 32.7 ps (runs,
   eco_routed, run 23).
-  Release 1.2's routed repair moved no register (its estimate put every
-  port register within 29 ps), so the clock-tree target was met by the tree
-  alone; the move stays as a last resort, and the clock-tree targets fail
+  The routed repairs of releases 1.2 and 1.3 moved no register (their
+  estimates put every port register within 29 ps), so the clock-tree target
+  was met by the tree alone; the move stays as a last resort, and the clock-tree targets fail
   a layout on which it moves anything.
 - Slew and capacitance are repaired with a 10% margin, setup with 5 ps, and
   hold with 10 ps at both corners without breaking setup. The repair uses

@@ -12,58 +12,36 @@ flat block, `turmeric`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 ![routed turmeric](doc/images/final.png)
 
-The picture is run 44's routed layout, release 1.3's (runs/,
-acc_wait_shift_clock), drawn by `make final-images` (its
-`final_signals.png`, reduced to 800 pixels wide and 128 colours with
-ImageMagick). The M8 and M9 straps are left out: macros
-with their names, signal wiring on M2 to M7, the transmit
-bus as the column east of the middle, pins at the edges.
+The picture is run 45's routed layout, release 1.3's (runs/,
+release_1_3), drawn by `make final-images` (its `final_signals.png`,
+reduced to 800 pixels wide and 128 colours with ImageMagick). The M8 and
+M9 straps are left out: macros with their names, signal wiring on M2 to
+M7, the transmit bus as the column east of the middle, pins at the edges.
 
 The design is **signed off** by `signoff`, and every project check passes
 on the signed-off layout; its timing, power and IR figures rest on the
-abstract SRAM views and are estimates. That layout is **release 1.2**
-(below):
-run 37 was `make signoff` at eight threads in a clean clone of commit
-cfed24b beside the locked limits (the base flow, the routed repair, the
-hand-off views, `signoff run`, the own checks, the clock-tree targets, the
-scan shift and the four-state reset check). Its sign-off run passes every
-check but the record, which compares with release 1.1's record: the cell
-area fell by 4.4%, past the record's 2%, as the area target asks.
-`signoff run --record` on the same layout then wrote the new record
-(SIGNOFF PASS, 28 checks), and `signoff run --release` on the same layout
-against it ends **SIGNOFF PASS** with 29 checks passed (frozen, antenna,
-rebuilt, levels and faults not applicable) and nothing open. The RTL changed once after its freeze
-at 4786bff, for half-load power (runs/, power_half_rtl). DRC is read on
-sampled windows: each `signoff` draw runs the kit's deck on 84 of the
-die's 420 windows.
-
-Release 1.2 changes only the clock-tree stage against release 1.1: the scan
-chains are stitched again after the clock tree, in the tree's own order;
-leaves of port registers move within their own gate's tree; the port steps
-judge port registers with a clock wire fitted to sign-off's extraction
-(M5's resistance and 0.115 fF/um, fitted on one routed layout and checked
-on two others); each chain's first and last flip-flop, which sign-off
-counts as port registers, is taken within 3 ps of the mean; and each
-`scan_out` port has a buffer of its own (runs/, cts_scan_order). On the
-release layout every clock-tree target is met: 2,939 hold buffers (release
-1.1: 12,790), port registers within 16.6 ps of the mean at SS, 13.9 at TT
-and 12.9 at FF with no register moved by the routed repair (28.8 ps at SS
-with one moved), 14,634 um2 of standard cells (15,314) and 68.23 mW of
-standard cells at full load (69.32). Setup margin at SS fell from 15.1 ps
-to 4.1 ps. Release 1.1 (b7006da) still rebuilds byte for byte from
-synthesis to global route (run 38).
+abstract SRAM views and are estimates. That layout is **release 1.3**
+(below): run 45 was `make signoff` at twelve threads in a clean clone of
+commit 4b5915a beside the locked limits (the patched sources, the base
+flow, the routed repair, the hand-off views, `signoff run`, the own checks,
+the clock-tree targets, the scan shift and the four-state reset checks).
+Its sign-off run ends **SIGNOFF PASS** with 29 checks passed, and
+`signoff run --release` on the same layout ends **SIGNOFF PASS** with 29
+checks passed (frozen, antenna, rebuilt, levels and faults not applicable)
+and nothing open. The RTL changed once after its freeze at 4786bff, for
+half-load power (runs/, power_half_rtl), and release 1.3 mends it by a
+patch (Release 1.3 below). DRC is read on sampled windows: each `signoff`
+draw runs the kit's deck on 84 of the die's 420 windows.
 
 ## Targets and results
 
-Figures come from run 44, the layout of release 1.3 with the ACC slot mend
-and the shift constraints that time `scan_en` (`make finish` and `make eco`
-in a clean clone of commit 8a9b080 at twelve threads, then sign-off and the
-own checks; runs/, acc_wait_shift_clock). Release 1.2's figures are in its
-section below and in runs/, release_1_2. Timing, power and IR drop
+Figures come from run 45, the release run of release 1.3 (`make signoff`
+in a clean clone of commit 4b5915a at twelve threads; runs/, release_1_3).
+Release 1.2's figures are in runs/, release_1_2. Timing, power and IR drop
 rest on the abstract SRAM views (typical timing only, derated by 10%; power
 as the specification states it), so those figures are estimates. The rows
 of the clock-tree targets give release 1.1's figures (run 25) before
-run 44's.
+release 1.3's.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -85,19 +63,15 @@ run 44's.
 | scan | 16 chains within 10%, shifted in simulation | 16 chains of 821 to 828 (1.009); all 16 shift in the routed netlist | `make check-chains`, `make scan-shift` |
 | four-state reset | no unknown control output after reset | pass | `make reset-x` |
 | hand-off views | every view read back | pass | `make handoff` |
-| hold buffers (clock-tree target) | at most 4,000 in the final netlist | release 1.1: 12,790 (missed); run 44: 3,355 | `make tree-targets` |
-| port registers (clock-tree target) | 20 ps of the mean at SS, TT and FF, none moved by the routed repair | release 1.1: 28.8 ps, one register moved (missed); run 44: 17.2 / 15.8 / 16.4 ps at SS / TT / FF, none moved | `make tree-targets` |
-| standard-cell area (clock-tree target) | below release 1.1's 15,314.4 um2 | run 44: 14,670.6 um2 (-4.2%) | `make tree-targets` |
-| full-load power (clock-tree target) | standard cells below release 1.1's 69.32 mW | run 44: 68.61 mW (-1.0%) | `make tree-targets` |
+| hold buffers (clock-tree target) | at most 4,000 in the final netlist | release 1.1: 12,790 (missed); release 1.3: 3,355 | `make tree-targets` |
+| port registers (clock-tree target) | 20 ps of the mean at SS, TT and FF, none moved by the routed repair | release 1.1: 28.8 ps, one register moved (missed); release 1.3: 17.2 / 15.8 / 16.4 ps at SS / TT / FF, none moved | `make tree-targets` |
+| standard-cell area (clock-tree target) | below release 1.1's 15,314.4 um2 | release 1.3: 14,670.6 um2 (-4.2%) | `make tree-targets` |
+| full-load power (clock-tree target) | standard cells below release 1.1's 69.32 mW | release 1.3: 68.61 mW (-1.0%) | `make tree-targets` |
 
-In release 1.2, power on the sustained window was 115.4 mW, of which 47.2 mW are the
-memories' stated estimates; idle drew 52.2 mW (runs/, release_1_2). The
-final netlist holds 2,939 hold buffers, and sign-off's clock skew is 95.9
-ps. Against release 1.1 the idle ratio moved from 8.00% to 7.67% and the
-half-load ratio from 62.13% to 62.01%, the gating share stayed at 99.91%
-and the SLVT share rose from 16.85% to 18.23%: the SLVT cells stayed
-at about 19,400 (19,414 against 19,513) while the logic cells fell by
-9,325, mostly hold buffers.
+Power on the sustained window is 115.8 mW, of which 47.2 mW are the
+memories' stated estimates; idle draws 52.3 mW and half load 89.7 mW
+(runs/, release_1_3). The final netlist holds 3,355 hold buffers, and
+sign-off's clock skew is 90.7 ps.
 
 ## Release 1.0
 
@@ -140,8 +114,7 @@ It rebuilt run 24's layout byte for byte: `base/5_2_route.odb` has MD5
   views). The memories' GDS cells are empty, and the chip level supplies
   their layout.
 - Power by load and unit: runs/, power_reports, from the release layout.
-- Known weaknesses, stated in the integration notes (Known weaknesses of
-  release 1.1): port registers 1.2 ps inside the 30 ps bar, reached by the
+- Known weaknesses: port registers 1.2 ps inside the 30 ps bar, reached by the
   routed repair's register move; the `backend.subdecoder[11]` gate's
   subtree, whose level-2 nets drive about 13 leaf buffers each (69.4 ps of
   slew at SS on the one probed) and whose 54 leaves lie between +12.8 and
@@ -155,7 +128,14 @@ Release 1.2 is the layout of run 37, `make signoff` at eight threads in a
 clean clone of commit cfed24b (runs/, release_1_2). Against release 1.1
 its flow inputs change only the clock-tree stage and the project's checks.
 Its placement equals release 1.1's byte for byte, and its clock tree equals
-that of run 36, the last trial of the third attempt at the port registers.
+that of run 36, the last trial of the third attempt at the port registers:
+the scan chains are stitched again after the clock tree, in the tree's own
+order; leaves of port registers move within their own gate's tree; the port
+steps judge port registers with a clock wire fitted to sign-off's extraction
+(M5's resistance and 0.115 fF/um, fitted on one routed layout and checked
+on two others); each chain's first and last flip-flop, which sign-off
+counts as port registers, is taken within 3 ps of the mean; and each
+`scan_out` port has a buffer of its own (runs/, cts_scan_order).
 `base/5_2_route.odb` has MD5 097d4bb022e97743dddb9fd2f4ddc479 and
 `eco/6_final.odb` e4f8c3401764b0128017ec75a6a30f62. It replaces release
 1.1 as the signed-off release.
@@ -178,18 +158,26 @@ that of run 36, the last trial of the third attempt at the port registers.
   by its check (pass), as for release 1.1 (Integration notes, Hand-off
   views). The memories' GDS cells are empty, and the chip level supplies
   their layout.
-- Known weaknesses, stated in the integration notes (Known weaknesses of
-  release 1.2): setup margin of 4.1 ps at SS; the `backend.subdecoder[11]`
-  gate's subtree, one buffer level deeper than the others, with branch
-  nets of 9 to 17 leaf buffers and up to 91 ps of slew at SS; the hand-off
-  files' mean clock arrival, 28 ps below sign-off's at SS; clock skew of
-  95.9 ps.
+- Every clock-tree target is met: 2,939 hold buffers (release 1.1:
+  12,790), port registers within 16.6 ps of the mean at SS, 13.9 at TT and
+  12.9 at FF with no register moved by the routed repair, 14,634 um2 of
+  standard cells (15,314) and 68.23 mW of standard cells at full load
+  (69.32).
+- Known weaknesses: setup margin of 4.1 ps at SS; the
+  `backend.subdecoder[11]` gate's subtree, one buffer level deeper than the
+  others, with branch nets of 9 to 17 leaf buffers and up to 91 ps of slew
+  at SS; the hand-off files' mean clock arrival, 28 ps below sign-off's at
+  SS; clock skew of 95.9 ps. Release 1.2 also has the two faults that
+  release 1.3 mends (Integration notes, Faults of earlier releases).
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 mends two faults of release 1.2 and lays the block out anew,
-in a new run of the whole flow from the frozen RTL's netlist with the mend
-added, rather than an ECO.
+Release 1.3 is the layout of run 45, `make signoff` at twelve threads in a
+clean clone of commit 4b5915a beside the locked limits (runs/,
+release_1_3). It mends two faults of release 1.2 and lays the block out
+anew, in a new run of the whole flow from the frozen RTL's netlist with the
+mend added, rather than an ECO. It replaces release 1.2 as the signed-off
+release.
 
 - An `ACC` access with ADAPT_ENABLE set waited for a cycle in which no word
   left the canceller, and while words of frames that never complete enter in
@@ -213,31 +201,37 @@ and nine flip-flops (`flow/acc_slot_*`), and sign-off proves the layout
 against that netlist and against the patched RTL. Release 1.2 rebuilds from
 its own commit, cfed24b.
 
-Run 44 laid the mended block out in a clean clone of commit 8a9b080 at
-twelve threads (`make finish` and `make eco`, 125 and 60 minutes), and the
-remaining steps of `make signoff` ran on it with the checks of commit
-120c121, whose layout inputs are those of 8a9b080 (runs/,
-acc_wait_shift_clock):
+`base/5_2_route.odb` has MD5 223aa63b31b55f991a4a717e3d102a8f and
+`eco/6_final.odb` 64d5aa55b8fb27bb60897a03cc0ef5b9. Every figure of its
+sign-off run equals that of run 44, the first layout of the same flow
+inputs, whose record `runs/signoff.csv` holds.
 
-- `signoff run --record`: **SIGNOFF PASS**, 28 checks passed, with the new
-  record in `runs/signoff.csv` (the shift mode now times 13,318 more
-  endpoints). Setup 8.0 ps at SS on `backend.control.step_count[0]` to
-  `backend.subdecoder[5].unit.code_back1[0]`, hold 6.8 ps at FF, shift
-  hold 10.8 ps at SS, and `scan_en` setup in shift 1,121 ps. Equivalence
-  with the mended netlist and the patched RTL, gate-level bench, DRC, LVS
-  and IR drop (1.52% VSS, 1.41% VDD) pass.
-- own checks: port registers within 17.2 ps of the mean in function,
-  gating share 99.91%, SLVT share 18.12%, utilization 54.76% at the
-  floorplan, idle 7.75% and half load 62.06% of full load; clock-tree
-  targets: 3,355 hold buffers, 14,670.6 um2 of standard cells, 68.61 mW
-  at full load, no port register moved; scan shift of all 16 chains (821
-  to 828 flip-flops) and the four-state reset check on the final netlist
-  and the patched RTL pass; hand-off views written and read back.
-
-Release 1.3 is not cut yet: `signoff run --release`, the DRC seeds, the
-integration notes' figures and the release run of `make signoff` from a
-clean clone of the release commit were not run. The integration notes
-still give release 1.2's figures.
+- `make signoff`: **SIGNOFF PASS**, 29 checks passed (lock and record among
+  them), and every own check, every clock-tree target, the hand-off check,
+  the scan shift and both four-state reset checks pass; 209 minutes, exit
+  status 0. Setup 8.0 ps at SS, hold 6.8 ps at FF, shift hold 10.8 ps at
+  SS with `scan_en` timed (1,121 ps of setup), IR drop 1.52% (VSS) and
+  1.41% (VDD).
+- `signoff run --release` on the same layout: **SIGNOFF PASS**, 29 checks
+  passed, nothing open. The release is **signed off**.
+- DRC is read on sampled windows: each draw runs the kit's deck on 84 of
+  the die's 420 windows. Besides the default draw, four more draws (seeds
+  31, 47, 59 and 73) passed (runs/, release_1_3); no run read every
+  window.
+- Hand-off views, built by `make handoff` in the release run and read back
+  by its check (pass), as for release 1.1 (Integration notes, Hand-off
+  views). The mean clock arrivals beside the timing models now equal
+  sign-off's. The memories' GDS cells are empty, and the chip level
+  supplies their layout.
+- Every clock-tree target is met: 3,355 hold buffers, port registers within
+  17.2 ps of the mean at SS, 15.8 at TT and 16.4 at FF with no register
+  moved by the routed repair, 14,670.6 um2 of standard cells and 68.61 mW
+  of standard cells at full load.
+- Power by load and unit: runs/, release_1_3.
+- Known weaknesses, stated in the integration notes (Known weaknesses of
+  release 1.3): setup margin of 8.0 ps at SS and hold margin of 6.8 ps at
+  FF; clock skew of 90.7 ps; the `backend.subdecoder[11]` and
+  `backend.subdecoder[5]` subtrees were probed on release 1.2 only.
 
 ## Clipped-sample counter (planned, in no release)
 
